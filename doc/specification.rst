@@ -120,8 +120,9 @@ magnitude.
 
 The largest magnitude is then at least 2^13 and below 2^14 before rounding,
 and at most 2^14 after it. That one guard bit below the sign keeps the
-rounding carry out of the sign (for example 65,535 with ``sh = 3`` gives
-8,192, and -65,535 gives -8,192). The layer's vector is ``x = v_N``, flagged
+rounding carry out of the sign. For example, in a vector whose largest
+component is 131,071 the shift is 3, so 131,071 becomes 16,384, 65,535
+becomes 8,192 and -65,535 becomes -8,192. The layer's vector is ``x = v_N``, flagged
 zero if it is zero.
 
 A zero vector stays zero for the rest of the layer.
