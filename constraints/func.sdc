@@ -58,19 +58,15 @@ set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
-# scan, half of either clock
-# A chain runs on one clock, and the 16 chains are split between the two, so each scan port
-# is timed against both.
+# scan, half of the core clock
+# In functional mode the chains do not shift, so every scan port is timed against clk alone.
+# The one chain on apb_clk then reaches scan_out through the crossing bound below.
 set scan_inputs [get_ports {scan_mode scan_en scan_in*}]
 set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$outside -max 369.91 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_input_delay {*}$apb_outside -max 5000 -add_delay $scan_inputs
-set_input_delay {*}$apb_outside -min 0 -add_delay $scan_inputs
 set_output_delay {*}$outside -max 369.91 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
-set_output_delay {*}$apb_outside -max 5000 -add_delay $scan_outputs
-set_output_delay {*}$apb_outside -min 0 -add_delay $scan_outputs
 
 # clock crossings
 # Every path between clk and apb_clk ends in a synchronizer first stage or in a held bus that a

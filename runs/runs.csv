@@ -6,3 +6,8 @@ synth-04,2026-12-23,889f6f9,synthesis,25,0,,,,38726.9,137983,"LANES=6 of the swe
 synth-05,2026-12-23,889f6f9,synthesis,6,0,,,,39501.7,143046,"LANES=7 of the sweep; SLVT 9.8%"
 synth-06,2026-12-23,889f6f9,synthesis,16,0,,,,40721.9,152159,"LANES=8 of the sweep; SLVT 9.3%"
 synth-07,2026-12-23,889f6f9,synthesis,17,0,,,,36586.0,120662,"LANES=4, chosen; netlist for layout in build/flow/synth; SLVT 7.5%; early sign-off PARTIAL with sdc, constrained, exceptions passed"
+flow-01,2026-12-23,889f6f9,detailed placement,-4354.3,-207041.6,1.0,,,41420,,"first layout, netlist of 22:04 at 8 lanes (140065 cells); clk group -262.7 (quantizer, logic depth), lanes -201.6; -4354 are SDC crossing bounds on scan_in and apb_rst_n; flow uncommitted"
+flow-02,2026-12-23,889f6f9,detailed placement,-4348.1,-526398.9,-0.1,,,,,"flow-01 with the lane registers held to eight slots above the estimate banks; clk group -548.2; slots dropped"
+flow-03,2026-12-23,889f6f9,detailed placement,-4354.9,-69603.9,-0.7,0,,39183,135496,"netlist of 22:29 at 4 lanes; clk +23.2, accumulator +49.5; IR estimate 3.96% VDD, 4.31% VSS with M5 straps at 10.8 and mesh at 21.6 um"
+flow-04,2026-12-23,889f6f9,detailed placement,-4357.0,-69609.4,-0.7,0,,39187,135628,"netlist of 22:39 at 4 lanes (120662 cells); clk +21.2, accumulator +63.5, apb_clk -201.3; grid at 5.4 and 10.8 um, IR estimate 1.33% VDD, 1.28% VSS; floorplan check passes; cells are all placed instances"
+flow-05,2026-12-23,2192432,detailed placement,-4356.1,-69544.1,-0.8,0,,36949,119337,"working-tree RTL synthesized by make synth into a side folder (104486 cells, 4 lanes); clk +1.4 at gen_lane[2] pair_ri, accumulator +57.0, apb_clk -174.0; IR estimate 1.46% VDD, 1.86% VSS; floorplan check passes"

@@ -1,0 +1,208 @@
+# Serpens-CSI build: synthesis and the layout flow
+
+SHELL = bash
+.SHELLFLAGS = -o pipefail -ec
+.DELETE_ON_ERROR:
+
+DESIGN = serpens_csi
+TOOLS_MK ?= tools/tools.mk
+.DEFAULT_GOAL := all
+
+include $(TOOLS_MK)
+include flow/config.mk
+
+FLOW_DIR ?= build/flow
+NETLIST ?= $(SYNTH_NETLIST)
+FUNC_SDC ?= constraints/func.sdc
+
+# Kit views, slow corner
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEFS = $(foreach vt,$(LEF_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS = $(PLATFORM_DIR)/lef/$(EST_BANK_MASTER).lef $(PLATFORM_DIR)/lef/$(COV_BANK_MASTER).lef
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS = $(LIB_DIR)/asap7sc7p5t_SEQ_$(firstword $(VT_FLAVORS))VT_SS_nldm_220123.lib \
+	$(foreach vt,$(VT_FLAVORS), \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz) \
+	$(LIB_DIR)/$(EST_BANK_MASTER).lib $(LIB_DIR)/$(COV_BANK_MASTER).lib
+RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+
+export DESIGN NETLIST FUNC_SDC PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS SLOW_LIBS RC_TCL SITE DONT_USE
+export CORE_UTILIZATION DIE_ASPECT CORE_MARGIN TAP_CELL TAP_DISTANCE
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER TOP_SUPPLY_LAYER SCAN_TWINS SCAN_TIE_CELL SCAN_INVERTER_CELL
+export EST_BANK_MASTER EST_BANK_PATTERN COV_BANK_MASTER COV_BANK_PATTERN COEF_BANK_PATTERN
+export CHANNEL_TRACK_USE CHANNEL_MIN SOUTH_STRIP_MIN MACRO_HALO NORTH_MACRO_ORDER
+export ESTIMATOR_ORDER UCI_ENCODER_ORDER PIN_LAYER_SOUTH PIN_LAYER_WEST SOUTH_PIN_PITCH
+export RAIL_WIDTH M5_STRAP_WIDTH M5_STRAP_PITCH MACRO_M5_STRAP_PITCH MESH_WIDTH MESH_PITCH
+export SCAN_CHAINS SCAN_ASYNC_INPUTS SCAN_OUT_BUFFER SCAN_EN_BUFFER SCAN_EN_FANOUT PLACE_DENSITY
+
+# A stage reruns only when the content of its inputs or the values of its settings change:
+# the stamp is rewritten, and so dated anew, only when its hashes differ.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))'); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+LIB_SETTINGS = PLATFORM_DIR VT_FLAVORS LEF_FLAVORS SITE DONT_USE
+
+# 0. Synthesis
+SYNTH_STAMP = $(dir $(SYNTH_NETLIST))inputs.sha
+
+$(SYNTH_STAMP): FORCE
+	$(call stamp,$(RTL_FILES) $(SYNTH_SDC) tools/tools.mk tools/synth.tcl,LANES SYNTH_OPTIONS)
+
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
+	$(SYNTH_RUN)
+
+# 1. Floorplan
+FLOORPLAN_DIR = $(FLOW_DIR)/1_floorplan
+FLOORPLAN_DB = $(FLOORPLAN_DIR)/$(DESIGN).odb
+FLOORPLAN_SETTINGS = $(LIB_SETTINGS) CORE_UTILIZATION DIE_ASPECT CORE_MARGIN TAP_CELL TAP_DISTANCE \
+	MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_TWINS EST_BANK_MASTER EST_BANK_PATTERN COV_BANK_MASTER \
+	COV_BANK_PATTERN COEF_BANK_PATTERN CHANNEL_TRACK_USE CHANNEL_MIN SOUTH_STRIP_MIN MACRO_HALO NORTH_MACRO_ORDER
+
+$(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) flow/load.tcl flow/save.tcl flow/floorplan.tcl flow/floorplan.py,$(FLOORPLAN_SETTINGS))
+
+$(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha
+	STAGE_DIR=$(@D) $(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(@D)/log.txt
+
+# 2. Macros, taps, blockages and pins
+MACROS_DIR = $(FLOW_DIR)/2_macros
+MACROS_DB = $(MACROS_DIR)/$(DESIGN).odb
+MACROS_SETTINGS = $(LIB_SETTINGS) TAP_CELL TAP_DISTANCE MACRO_HALO PIN_LAYER_SOUTH PIN_LAYER_WEST SOUTH_PIN_PITCH
+
+$(MACROS_DIR)/inputs.sha: $(FLOORPLAN_DB) FORCE
+	$(call stamp,$(FLOORPLAN_DB) $(FLOORPLAN_DIR)/plan.json flow/load.tcl flow/save.tcl flow/macros.tcl \
+		flow/pins.py $(ESTIMATOR_ORDER) $(UCI_ENCODER_ORDER),$(MACROS_SETTINGS))
+
+$(MACROS_DB): $(MACROS_DIR)/inputs.sha
+	STAGE_DIR=$(@D) PREV_DB=$(FLOORPLAN_DB) PLAN_DIR=$(FLOORPLAN_DIR) $(PNR_RUN) flow/macros.tcl 2>&1 | tee $(@D)/log.txt
+
+# 3. Power grid
+PDN_DIR = $(FLOW_DIR)/3_pdn
+PDN_DB = $(PDN_DIR)/$(DESIGN).odb
+PDN_SETTINGS = $(LIB_SETTINGS) TOP_SUPPLY_LAYER RAIL_WIDTH M5_STRAP_WIDTH M5_STRAP_PITCH MACRO_M5_STRAP_PITCH \
+	MESH_WIDTH MESH_PITCH MACRO_HALO
+
+$(PDN_DIR)/inputs.sha: $(MACROS_DB) FORCE
+	$(call stamp,$(MACROS_DB) flow/load.tcl flow/save.tcl flow/pdn.tcl,$(PDN_SETTINGS))
+
+$(PDN_DB): $(PDN_DIR)/inputs.sha
+	STAGE_DIR=$(@D) PREV_DB=$(MACROS_DB) $(PNR_RUN) flow/pdn.tcl 2>&1 | tee $(@D)/log.txt
+
+# 4. Scan swap
+SWAP_DIR = $(FLOW_DIR)/4_scan_swap
+SWAP_DB = $(SWAP_DIR)/$(DESIGN).odb
+SWAP_SETTINGS = $(LIB_SETTINGS) SCAN_TWINS SCAN_TIE_CELL SCAN_INVERTER_CELL
+
+$(SWAP_DIR)/inputs.sha: $(PDN_DB) FORCE
+	$(call stamp,$(PDN_DB) flow/load.tcl flow/save.tcl flow/scan_swap.tcl,$(SWAP_SETTINGS))
+
+$(SWAP_DB): $(SWAP_DIR)/inputs.sha
+	STAGE_DIR=$(@D) PREV_DB=$(PDN_DB) $(PNR_RUN) flow/scan_swap.tcl 2>&1 | tee $(@D)/log.txt
+
+# 5. Global placement
+GLOBAL_DIR = $(FLOW_DIR)/5_global_place
+GLOBAL_DB = $(GLOBAL_DIR)/$(DESIGN).odb
+GLOBAL_SETTINGS = $(LIB_SETTINGS) PLACE_DENSITY
+
+$(GLOBAL_DIR)/inputs.sha: $(SWAP_DB) FORCE
+	$(call stamp,$(SWAP_DB) $(FUNC_SDC) flow/load.tcl flow/save.tcl flow/timing.tcl flow/global_place.tcl,$(GLOBAL_SETTINGS))
+
+$(GLOBAL_DB): $(GLOBAL_DIR)/inputs.sha
+	STAGE_DIR=$(@D) PREV_DB=$(SWAP_DB) $(PNR_RUN) flow/global_place.tcl 2>&1 | tee $(@D)/log.txt
+
+# 6. Scan stitch
+STITCH_DIR = $(FLOW_DIR)/6_scan_stitch
+STITCH_DB = $(STITCH_DIR)/$(DESIGN).odb
+STITCH_SETTINGS = $(LIB_SETTINGS) SCAN_TWINS SCAN_CHAINS SCAN_ASYNC_INPUTS SCAN_OUT_BUFFER SCAN_EN_BUFFER SCAN_EN_FANOUT
+
+$(STITCH_DIR)/inputs.sha: $(GLOBAL_DB) FORCE
+	$(call stamp,$(GLOBAL_DB) $(FUNC_SDC) flow/load.tcl flow/save.tcl flow/timing.tcl flow/scan_stitch.tcl,$(STITCH_SETTINGS))
+
+$(STITCH_DB): $(STITCH_DIR)/inputs.sha
+	STAGE_DIR=$(@D) PREV_DB=$(GLOBAL_DB) $(PNR_RUN) flow/scan_stitch.tcl 2>&1 | tee $(@D)/log.txt
+
+# 7. Detailed placement
+DETAIL_DIR = $(FLOW_DIR)/7_detail_place
+DETAIL_DB = $(DETAIL_DIR)/$(DESIGN).odb
+PLACED_DEF = $(DETAIL_DIR)/$(DESIGN).def
+DETAIL_SETTINGS = $(LIB_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+$(DETAIL_DIR)/inputs.sha: $(STITCH_DB) FORCE
+	$(call stamp,$(STITCH_DB) $(FUNC_SDC) flow/load.tcl flow/save.tcl flow/timing.tcl flow/detail_place.tcl,$(DETAIL_SETTINGS))
+
+$(DETAIL_DB): $(DETAIL_DIR)/inputs.sha
+	STAGE_DIR=$(@D) PREV_DB=$(STITCH_DB) $(PNR_RUN) flow/detail_place.tcl 2>&1 | tee $(@D)/log.txt
+
+# 8. Picture of the placed layout, drawn by OpenROAD since the router draws none
+PICTURE_DIR = $(FLOW_DIR)/pictures
+PICTURE = $(PICTURE_DIR)/placed.png
+OPENROAD ?= openroad
+
+$(PICTURE_DIR)/inputs.sha: $(DETAIL_DB) FORCE
+	$(call stamp,$(PLACED_DEF) flow/picture.tcl,OPENROAD)
+
+$(PICTURE): $(PICTURE_DIR)/inputs.sha
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PLACED_DEF) PICTURE=$@ \
+		$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(@D)/log.txt
+	test -s $@
+
+# 9. Floorplan check of the placed design
+CHECK_DIR = $(FLOW_DIR)/check
+check-floorplan: $(DETAIL_DB)
+	mkdir -p $(CHECK_DIR)
+	python3 flow/check_floorplan.py --def $(PLACED_DEF) --swapped-def $(SWAP_DIR)/$(DESIGN).def \
+		--plan $(FLOORPLAN_DIR)/plan.json --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+		--settings flow/config.mk --limits signoff/$(DESIGN).limits.toml 2>&1 | tee $(CHECK_DIR)/check_floorplan.txt
+
+# 10. Early sign-off on the placed DEF
+early: $(DETAIL_DB)
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(FLOW_DIR)/early
+
+# Pin order files of the neighbours
+pin-orders:
+	python3 flow/pins/make_order.py doc/interface.rst flow/pins
+
+.PHONY: all synth floorplan macros pdn scan-swap global-place scan-stitch place picture check-floorplan early \
+	flow-ci pin-orders FORCE
+all: place picture check-floorplan
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN_DB)
+macros: $(MACROS_DB)
+pdn: $(PDN_DB)
+scan-swap: $(SWAP_DB)
+global-place: $(GLOBAL_DB)
+scan-stitch: $(STITCH_DB)
+place: $(DETAIL_DB)
+picture: $(PICTURE)
+
+# CI runs the flow at full size as far as it goes
+flow-ci: place picture check-floorplan early
+
+FORCE:
+
+# Project checks and sign-off runs
+SIGNOFF_DIR = build/signoff-runs
+FUNCTION_CHECKS ?= lock,design,bench
+
+signoff-function:
+	signoff run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_DIR)/function
+
+signoff-early: early
+
+check-iteration-latency:
+	bash tools/own_iteration_latency.sh
+
+check-vt: $(DETAIL_DB)
+	python3 scripts/vt_share.py $(PLACED_DEF)
+
+# the landing checks, in the order scripts/checks.py lists them
+ci:
+	python3 scripts/checks.py
+
+.PHONY: signoff-function signoff-early check-iteration-latency check-vt ci

@@ -1,0 +1,70 @@
+# Layout settings for serpens_csi, by stage
+
+# Libraries
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+# Liberty flavours as synthesis maps them, the first also giving the flops and clock gates, and the
+# cell views to read, which add the R flavour for its tap cell
+VT_FLAVORS ?= L SL
+LEF_FLAVORS ?= R L SL
+SITE = asap7sc7p5t
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*
+
+# Floorplan
+CORE_UTILIZATION = 62
+DIE_ASPECT = 1.5
+CORE_MARGIN = 2.16
+TAP_CELL = TAPCELL_ASAP7_75t_R
+TAP_DISTANCE = 25
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M7
+TOP_SUPPLY_LAYER = M9
+
+# Scan twins, by flop master prefix
+SCAN_TWINS = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3 DFFHQx4:SDFHx4 DFFLQNx1:SDFLx1 DFFLQNx2:SDFLx2 DFFLQNx3:SDFLx3
+SCAN_TIE_CELL = TIELOx1_ASAP7_75t_L
+SCAN_INVERTER_CELL = INVx1_ASAP7_75t_L
+
+# Macros
+EST_BANK_MASTER = fakeram_256x128
+EST_BANK_PATTERN = *u_ingress*u_bank*
+COV_BANK_MASTER = fakeram7_64x256
+COV_BANK_PATTERN = *u_cov_bank*
+COEF_BANK_PATTERN = *u_coef_bank*
+CHANNEL_TRACK_USE = 0.7
+CHANNEL_MIN = 4.32
+SOUTH_STRIP_MIN = 12.15
+MACRO_HALO = 1.08
+NORTH_MACRO_ORDER = cov cov cov coef
+
+# Pins
+ESTIMATOR_ORDER = flow/pins/estimator.order
+UCI_ENCODER_ORDER = flow/pins/uci_encoder.order
+PIN_LAYER_SOUTH = M5
+PIN_LAYER_WEST = M4
+SOUTH_PIN_PITCH = 0.96
+
+# Power grid
+RAIL_WIDTH = 0.018
+M5_STRAP_WIDTH = 0.12
+M5_STRAP_PITCH = 5.4
+MACRO_M5_STRAP_PITCH = 4.32
+MESH_WIDTH = 1.6
+MESH_PITCH = 10.8
+
+# Scan
+SCAN_CHAINS = 16
+SCAN_ASYNC_INPUTS = rst_n apb_rst_n
+SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
+SCAN_EN_BUFFER = BUFx4_ASAP7_75t_L
+SCAN_EN_FANOUT = 24
+
+# Placement
+PLACE_DENSITY = 0.70
+
+# Floorplan check
+UTILIZATION_TOLERANCE = 0.5
+PLACED_UTILIZATION_MAX = 70
+CHANNEL_DENSITY_MAX = 0.25
+
+# Router threads, fixed so that runs compare
+PNR_THREADS = 8

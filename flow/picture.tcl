@@ -1,0 +1,9 @@
+# Picture of the placed layout: cells, macros, pins and blockages, without the supply mesh
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(PLACED_DEF)
+
+save_image -resolution 0.25 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(PICTURE)

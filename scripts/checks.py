@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+"""Runs the project's landing checks in order and prints one verdict line each."""
+
+import argparse
+import subprocess
+import sys
+import time
+
+# name, command, minutes allowed
+CHECKS = [
+    ("model", "python3 model/test_model.py", 5),
+    ("function", "make signoff-function", 90),
+    ("iteration-latency", "make check-iteration-latency", 10),
+    ("flow", "make place", 90),
+    ("early", "make signoff-early", 30),
+    ("floorplan", "make check-floorplan", 5),
+    ("vt-share", "make check-vt", 5),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--only", nargs="*", help="names of the checks to run")
+    args = parser.parse_args()
+
+    selected = [c for c in CHECKS if not args.only or c[0] in args.only]
+    if args.only:
+        unknown = set(args.only) - {c[0] for c in CHECKS}
+        if unknown:
+            print(f"unknown check: {' '.join(sorted(unknown))}")
+            return 2
+
+    passed = 0
+    failed = 0
+    for name, command, minutes in selected:
+        start = time.time()
+        print(f"=== {name}: {command}", flush=True)
+        try:
+            result = subprocess.run(command, shell=True, timeout=minutes * 60)
+            ok = result.returncode == 0
+            reason = f"exit {result.returncode}"
+        except subprocess.TimeoutExpired:
+            ok = False
+            reason = f"time-out after {minutes} min"
+        elapsed = time.time() - start
+        if ok:
+            passed += 1
+            print(f"PASS {name} ({elapsed:.0f} s)", flush=True)
+        else:
+            failed += 1
+            print(f"FAIL {name} ({reason}, {elapsed:.0f} s)", flush=True)
+
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 and passed > 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
