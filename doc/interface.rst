@@ -404,8 +404,8 @@ A core reset alone:
   taken, and leaves the core disarmed;
 * sets ``CORE_RESET`` once the reset has ended, so software sees it only when
   the core can observe ``ENABLE``; software then clears and sets ``ENABLE``
-  to start the next report, and a clear and set made before ``CORE_RESET`` was
-  seen does not count;
+  to start the next report. The core watches ``ENABLE`` only from the end of
+  the reset, so a clear and set that both fall inside the reset do not count;
 * leaves the APB domain running and its registers unchanged, raises no other
   event, and loses no event that completed before it.
 

@@ -2,7 +2,7 @@
 package serpens_pkg;
 
 `ifndef SERPENS_LANES
-`define SERPENS_LANES 8
+`define SERPENS_LANES 4
 `endif
 
   // complex MAC lanes, any value from 4 to 8

@@ -1,0 +1,7 @@
+rtl/serpens_pkg.sv
+rtl/mac_lane.sv
+rtl/eigen_normalizer.sv
+rtl/eigen_divider.sv
+rtl/eigen_engine.sv
+sim/models/fakeram7_64x256.v
+tests/unit/eigen/eigen_tb.sv

@@ -1,0 +1,2 @@
+rtl/eigen_normalizer.sv
+tests/unit/eigen/normalizer_tb.sv
