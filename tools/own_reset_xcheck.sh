@@ -58,10 +58,19 @@ if ! verilator --lint-only -Wall --timing --timescale 1ps/10fs -f "$list" --top-
   problems+=("lint")
 fi
 
-# RTL
+# the bench's RTL files against the design's list
+listed=$(python3 -c 'import json; print(" ".join(sorted(json.load(open("design.json"))["files"])))')
+benched=$(grep '^rtl/' "$list" | sort | tr '\n' ' ')
+if [ "$listed" != "${benched% }" ]; then
+  problems+=("$list and design.json list different RTL files")
+fi
+
+# RTL, at the package's lane count and at two others
 for seed in $seeds; do
   run rtl clean "$list" "$seed"
 done
+run rtl_lanes_6 clean "$list" 4 +define+SERPENS_LANES=6
+run rtl_lanes_8 clean "$list" 5 +define+SERPENS_LANES=8
 
 # bad inputs on the RTL: the core reset released after 8 clk cycles, and a copy
 # of the report packer whose rpt_last register has lost its reset
