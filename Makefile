@@ -188,7 +188,7 @@ FORCE:
 
 # Project checks and sign-off runs
 SIGNOFF_DIR = build/signoff-runs
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 signoff-function:
 	signoff run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_DIR)/function
@@ -198,6 +198,12 @@ signoff-early: early
 check-iteration-latency:
 	bash tools/own_iteration_latency.sh
 
+check-reset-xcheck:
+	bash tools/own_reset_xcheck.sh
+
+check-accumulator-loops: $(NETLIST)
+	bash tools/own_accumulator_loops.sh
+
 check-vt: $(DETAIL_DB)
 	python3 scripts/vt_share.py $(PLACED_DEF)
 
@@ -205,4 +211,5 @@ check-vt: $(DETAIL_DB)
 ci:
 	python3 scripts/checks.py
 
-.PHONY: signoff-function signoff-early check-iteration-latency check-vt ci
+.PHONY: signoff-function signoff-early check-iteration-latency check-reset-xcheck check-accumulator-loops \
+	check-vt ci

@@ -10,11 +10,13 @@ import time
 CHECKS = [
     ("model", "python3 model/test_model.py", 5),
     ("function", "make signoff-function", 90),
-    ("iteration-latency", "make check-iteration-latency", 10),
     ("flow", "make place", 90),
+    ("iteration-latency", "make check-iteration-latency", 20),
+    ("reset-xcheck", "make check-reset-xcheck", 20),
     ("early", "make signoff-early", 30),
     ("floorplan", "make check-floorplan", 5),
     ("vt-share", "make check-vt", 5),
+    ("accumulator-loops", "make check-accumulator-loops", 60),
 ]
 
 

@@ -1,0 +1,163 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements before design work
+began, by reviewers who had no part in the plan and worked concrete cases
+through it. A second reading of the plan and the requirements added cases
+R2-1 to R2-5. Each row gives the failing case, its severity, the fix in the
+design, and the test or run that covers it. Run names refer to the top-level
+testbench (``tb/serpens_csi_tb.sv``, selected by ``+test=NAME``) unless they
+name another check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - ``rst_n`` falls just after an edge with ``est_valid`` and ``est_ready``
+       high; a registered ready with a plain synchronous reset stays high one
+       more edge, and the estimator retires a word that the core discards
+       (likewise ``rpt_valid`` and ``apb_pready``)
+     - high
+     - ``est_ready``, ``rpt_valid`` and ``apb_pready`` are ANDed with the
+       inverse of their domain's internal reset, the same timed signal that
+       resets the registers (see R2-2)
+     - handshake monitors in every run; ``reset_core``, ``reset_apb``
+   * - DR-2
+     - the output register holds a word while ``rpt_ready`` is low for 1,000
+       cycles with its clock gate closed; a minimum-length reset never gets an
+       edge there
+     - high
+     - the internal reset forces every clock gate open; the minimum reset
+       length covers the synchronizer, the gate latch and an edge
+     - ``reset_core`` (reset during a stalled output); four-state reset
+       simulation (later stage)
+   * - DR-3
+     - software clears ``ENABLE``, writes a new configuration and sets
+       ``ENABLE`` again within a report, and the core changes configuration
+       mid-report
+     - high
+     - the core copies ``CFG`` only when it leaves idle; ``CFG`` writes get
+       ``PSLVERR`` while ``ENABLE`` or ``BUSY`` is high; the ``BUSY``
+       synchronizer keeps sampling through an APB reset
+     - ``config``
+   * - DR-4
+     - after an odd number of reports an APB reset alone, or a core reset
+       alone, makes the toggle synchronizer see a change and raises a
+       phantom ``DONE``
+     - high
+     - the APB-side synchronizer stages and edge detectors are never reset;
+       a core toggle is cleared only with both domains in reset (see R2-4)
+     - ``reset_apb``, ``reset_core``, ``reset_offsets``
+   * - DR-5
+     - a core reset after word 1,000 of a report; the estimator continues and
+       the next report is misaligned
+     - high
+     - the core leaves reset disarmed and waits for software to clear and set
+       ``ENABLE`` after ``CORE_RESET``; the integration notes require both
+       neighbours to restart at a report boundary
+     - ``reset_core`` (reset at a random input and output word)
+   * - DR-6
+     - the largest accumulator component 65,535 with a leading-one shift
+       rounds to 32,768 and wraps negative
+     - high
+     - the normalizer places the largest magnitude below 2^14, one guard bit
+       below the sign
+     - model test of the normalizer edges; eigen unit test on
+       ``tests/cases/normalizer.hex`` with a sign assertion; case
+       ``dr6_guard``
+   * - DR-7
+     - an all-zero report, a zero subband, rank 2 with one active port or a
+       channel orthogonal to the start vector leave the result undefined
+     - medium
+     - zero vectors, a skipped deflation and zero layers have results in the
+       specification, followed by the model; the start vector is a unit
+       vector at the largest diagonal, so it is never orthogonal to a nonzero
+       matrix
+     - cases ``dr7_zero_report``, ``dr7_zero_subband``, ``dr7_one_port``,
+       ``dr7_orthogonal``, ``dr7_skip``
+   * - DR-8
+     - energy and diagonal terms need a different conjugate in every lane in
+       one cycle, while the broadcast bus carries one value
+     - medium
+     - each lane can multiply by the conjugate of its own operand, selected
+       ahead of the multiplier
+     - case ``dr8_antennas`` at one word a cycle; ``workload``
+   * - DR-9
+     - the deflation reciprocal cannot overlap the column writes, which need
+       it
+     - medium
+     - the deflation steps run in series within about 45 cycles a subband at
+       8 lanes
+     - ``workload`` (report cycles against 12,000); eigen unit test
+       (deflation cycles and scratch rows against the model)
+   * - DR-10
+     - the lane mapping worked only for 4 and 8 lanes
+     - medium
+     - row r goes to lane r mod LANES and accumulator r div LANES
+     - unit tests at LANES = 4, 6 and 8; iteration-latency check
+   * - DR-11
+     - the estimate-bank row with fixed 20 um channels is wider than the
+       outline
+     - medium
+     - channel width follows from the nets that cross it; the floorplan
+       script computes the row's minimum width and fails when the outline is
+       narrower
+     - floorplan stage; floorplan check in CI
+   * - DR-12
+     - an outline sized before the scan swap ends above 62% once flops
+       become scan flops and taps are added
+     - medium
+     - the outline is sized from the area after the swap, with taps
+     - floorplan check (utilization after the swap and after placement)
+   * - DR-13
+     - a scan chain that mixes the two asynchronous clocks is never timed
+     - medium
+     - no chain mixes clocks; the APB-domain flops have chains of their own
+     - scan stitch stage and the floorplan check; scan shift simulation and
+       shift-mode timing (later stage)
+   * - R2-1
+     - carrier A's last word is taken with ``ENABLE`` high and carrier B's
+       first word waiting; the core restarts with A's configuration
+     - high
+     - the core is disarmed after every report and needs ``ENABLE`` low and
+       then high again
+     - ``carrier_switch``
+   * - R2-2
+     - an asynchronous reset assertion reaches the handshake gating and the
+       synchronous resets at untimed, skewed moments
+     - high
+     - the reset synchronizer times assertion as well as release, and that
+       one signal drives the handshake gating, the synchronous resets and the
+       clock-gate overrides
+     - ``reset_min`` (resets at eight offsets within a cycle); static timing
+       of the internal reset
+   * - R2-3
+     - an APB reset while the core is idle with ``ENABLE`` high lets the
+       core start during the synchronizer delay with a half-cleared
+       configuration
+     - high
+     - an APB reset clears ``ENABLE`` first and the configuration one
+       ``apb_clk`` cycle later
+     - ``reset_apb`` (APB reset while idle and enabled)
+   * - R2-4
+     - resets that overlap briefly clear the core's toggle while the APB side
+       is just leaving reset, and the edge detector raises ``DONE`` after
+       release
+     - high
+     - the APB domain holds ``INT_STATUS`` clear and ``apb_pready`` low for 4
+       ``apb_clk`` cycles after its reset, until any toggle clear has passed
+       the synchronizer and edge detector
+     - ``reset_offsets`` (both resets at every relative offset)
+   * - R2-5
+     - software re-arms during a long core reset, and the core then waits
+       for a low ``ENABLE`` for good
+     - high
+     - ``CORE_RESET`` is raised only after the core reset ends, and only a
+       clear and set after that counts
+     - ``reset_core`` (1 us reset with ``ENABLE`` toggled during it)
