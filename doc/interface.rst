@@ -422,7 +422,10 @@ An APB reset alone:
   event synchronizers settle.
 
 The event flags that cross from the core are cleared only when both domains
-are in reset at once, as at power-on.
+are in reset at once, as at power-on. After power-on ``INT_STATUS`` reads 0
+unless ``rst_n`` was released well after ``apb_rst_n`` (by more than the APB
+domain's 4-cycle hold, about 60 ns), in which case ``CORE_RESET`` is set, so
+software clears ``INT_STATUS`` once after power-on.
 
 The integration notes (:doc:`integration`) state what the estimator and the UCI
 encoder must do after a core reset: both restart at a report boundary.
