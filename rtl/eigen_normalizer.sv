@@ -13,10 +13,11 @@ module eigen_normalizer (
 );
 
   // stage 1: OR of magnitudes and leading one
-  logic [34:0] magnitude;
+  logic [34:0]  magnitude;
+  logic [34:0]  above_all;
   logic [34:15] above_next;
-
-  logic [5:0]  lead_next;
+  logic [34:0]  select_next;
+  logic [5:0]   lead_next;
   logic [34:15] above;
   logic [34:0]  select;
 
@@ -26,9 +27,6 @@ module eigen_normalizer (
       magnitude = magnitude | (word[i][34] ? 35'd0 - word[i] : word[i]);
     end
   end
-
-  logic [34:0] above_all;
-  logic [34:0] select_next;
 
   always_comb begin
     logic seen;
@@ -51,7 +49,6 @@ module eigen_normalizer (
     end
   end
 
-  // a zero vector keeps a shift of 0
   always_comb begin
     lead_next = 6'd13;
     for (int i = 0; i < 35; i++) begin

@@ -176,9 +176,6 @@ module eigen_tb;
   int     iteration_max;
   int     deflation_min;
   int     deflation_max;
-  longint last_subband_end;
-  int     subband_min;
-  int     subband_max;
   int     signs_checked;
 
   function automatic logic signed [15:0] vector_component(input int index);
@@ -222,13 +219,6 @@ module eigen_tb;
             fail($sformatf("vector %0d: subband %0d layer %0d zero %0d data %h, expected %h %h",
                            vec_seen, vec_subband, vec_layer, vec_zero, vec_data,
                            vectors[vec_base + 2 * vec_seen][6:0], vectors[vec_base + 2 * vec_seen + 1]));
-          end
-          if (vec_layer == (cfg_rank == 2'd2)) begin
-            if (last_subband_end >= 0) begin
-              subband_min <= lower(subband_min, int'(cycle - last_subband_end));
-              subband_max <= higher(subband_max, int'(cycle - last_subband_end));
-            end
-            last_subband_end <= cycle;
           end
         end
         vec_seen <= vec_seen + 1;
@@ -335,8 +325,6 @@ module eigen_tb;
     iteration_max = -1;
     deflation_min = -1;
     deflation_max = -1;
-    subband_min = -1;
-    subband_max = -1;
     signs_checked = 0;
     total_cycles = 0;
     total_subbands = 0;
@@ -395,7 +383,6 @@ module eigen_tb;
       case_errors = 0;
       last_update = 0;
       last_update_key = -1;
-      last_subband_end = -1;
       running = 1'b1;
       eigen_start = 1'b1;
       started = cycle;
@@ -435,8 +422,8 @@ module eigen_tb;
       repeat (4) @(posedge clk);
       #1;
       check_idle("after eigen_done");
-      $display("case %0d: %0d subbands, rank %0d, %0d iterations, %0d cycles, %0d errors", k, subbands,
-               cfg_rank, cfg_iter, cycle - started, case_errors);
+      $display("case %0d: %0d subbands, rank %0d, %0d iterations, %0d cycles (%0.1f a subband), %0d errors", k,
+               subbands, cfg_rank, cfg_iter, cycle - started, real'(cycle - started) / subbands, case_errors);
       if (case_errors == 0) begin
         passed++;
       end else begin
@@ -444,8 +431,8 @@ module eigen_tb;
       end
     end
 
-    $display("LANES %0d: iteration %0d to %0d cycles, deflation %0d to %0d cycles beyond an iteration, subband %0d to %0d cycles",
-             LANES, iteration_min, iteration_max, deflation_min, deflation_max, subband_min, subband_max);
+    $display("LANES %0d: iteration %0d to %0d cycles, deflation %0d to %0d cycles beyond an iteration",
+             LANES, iteration_min, iteration_max, deflation_min, deflation_max);
     $display("LANES %0d: %0d cycles for %0d subbands, %0d signs checked", LANES, total_cycles,
              total_subbands, signs_checked);
     if (errors != 0) begin
