@@ -227,6 +227,37 @@ def tie_coef():
     return cfg, to_words(hq)
 
 
+def negative_tie(value, shift):
+    return shift >= 1 and value < 0 and value % (1 << shift) == 1 << (shift - 1)
+
+
+def tie_round():
+    """Sparse one-LSB estimates, so e = 0 with negative imaginary covariance entries and the
+    iteration shifts by only a few bits. Row 1 is row 0 turned by j, so Pw[0] = Pw[1] holds only
+    if the last layer-1 iteration rounds the negative tie it meets in row 0 I away from zero."""
+    cfg = sm.Config(ports=8, step=1, subbands=1, rank=2, iterations=5)
+    for seed in range(3000, 4000):
+        rng = random.Random(seed)
+        hq = [[[[(rng.randint(-1, 1), rng.randint(-1, 1)) if rng.random() < 0.2 else (0, 0)
+                 for _ in range(4)] for _ in range(cfg.ports)] for _ in range(4)]
+              for _ in range(cfg.subbands)]
+        m, sel = sm.select_group(sm.port_energies(to_words(hq), cfg), cfg.ports, cfg.step)
+        for sub in hq:
+            for point in sub:
+                point[sel[1]] = [rotate(z) for z in point[sel[0]]]
+        words = to_words(hq)
+        result = sm.run_report(words, cfg)
+        power = result["Pw"][0]
+        if max(result["e"]) != 0 or result["degenerate"] or result["sel"] != sel:
+            continue
+        if power[0] != power[1] or power[0] != max(power) or result["istar"][0] != 0:
+            continue
+        first = result["layers"][0][0]
+        if negative_tie(first["w"][-1][0][0], first["shifts"][-1]):
+            return cfg, words
+    raise RuntimeError("no rounding tie found")
+
+
 def guard():
     """Subband 0 has a diagonal of exactly 32767, subband 1 a searched later-iteration edge."""
     cfg = sm.Config(ports=8, step=1, subbands=2, rank=2, iterations=16)
@@ -384,6 +415,14 @@ def claims(name, result):
         assert power[0] == power[1] == max(power) and result["istar"][0] == 0
         assert result["Pw"][1][0] == result["Pw"][1][1]
         return "Pw[0]=Pw[1]=%d, i*=0, layer 2 tied at %d" % (power[0], result["Pw"][1][0])
+    if name == "tie_round":
+        first = result["layers"][0][0]
+        value, shift = first["w"][-1][0][0], first["shifts"][-1]
+        negative = sum(1 for row in result["R"][0] for z in row if z[1] < 0)
+        assert result["e"] == [0] and negative > 0 and negative_tie(value, shift)
+        assert result["Pw"][0][0] == result["Pw"][0][1] and result["istar"][0] == 0
+        return "e=0 with %d negative imaginary entries, last layer-1 row 0 I %d>>%d, Pw[0]=Pw[1]=%d" % (
+            negative, value, shift, result["Pw"][0][0])
     raise KeyError(name)
 
 
@@ -509,6 +548,7 @@ def main():
         ("dr8_antennas",) + antennas(),
         ("tie_group",) + tie_group(),
         ("tie_coef",) + tie_coef(),
+        ("tie_round",) + tie_round(),
     ]
 
     listing = ["# " + BANNER + ": name ports step subbands rank iterations words_in words_out"]

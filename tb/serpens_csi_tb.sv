@@ -778,6 +778,14 @@ module serpens_csi_tb;
     fail($sformatf("estimate word %0d never taken", count));
   endtask
 
+  task automatic wait_offered(int core_cycles);
+    for (int i = 0; i <= core_cycles; i++) begin
+      if (rpt_valid === 1'b1) return;
+      @(negedge clk);
+    end
+    fail("no report word offered");
+  endtask
+
   task automatic wait_output(int index, int core_cycles);
     for (int i = 0; i <= core_cycles; i++) begin
       if (out_active && out_idx >= index) return;
@@ -982,10 +990,12 @@ module serpens_csi_tb;
     foreach (ids[i]) run_report(ids[i]);
   endtask
 
-  // random input gaps and output backpressure, with long stalls
+  // random input gaps and output backpressure, long stalls, and words held
+  // while the subband queue fills
   task automatic run_backpressure();
     int ids [$];
     int pick [$];
+    int held [$];
     short_cases(ids);
     foreach (ids[i]) begin
       if (report_estimate(ids[i]) < 3000) pick.push_back(ids[i]);
@@ -1015,6 +1025,31 @@ module serpens_csi_tb;
     end
     est_gap_pct = 0;
     rpt_busy_pct = 0;
+
+    // A word held at the output lets the quantizer fill all four entries of
+    // its subband queue behind it and the packer's skid register, and the
+    // waiting entries must come out unchanged. That needs five subbands after
+    // the held word.
+    foreach (ids[i]) begin
+      if (case_rank[ids[i]] == 2 && case_sub[ids[i]] >= 5 && held.size() < 2) held.push_back(ids[i]);
+    end
+    if (held.size() == 0) begin
+      fail("no case fills the subband queue");
+      return;
+    end
+    foreach (held[i]) est_push(held[i]);
+    foreach (held[i]) begin
+      rpt_stall_at = 0;
+      arm_report(held[i]);
+      for (int word = 0; word + 5 <= case_sub[held[i]]; word += 3) begin
+        rpt_stall_at = word;
+        wait_output(word, 3 * report_estimate(held[i]));
+        wait_offered(3 * report_estimate(held[i]));
+        core_idle(400);
+      end
+      rpt_stall_at = -1;
+      await_done(held[i]);
+    end
   endtask
 
   localparam logic [31:0] ILLEGAL_CFG [18] = '{
