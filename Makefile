@@ -139,7 +139,7 @@ $(DETAIL_DIR)/inputs.sha: $(STITCH_DB) FORCE
 $(DETAIL_DB): $(DETAIL_DIR)/inputs.sha
 	STAGE_DIR=$(@D) PREV_DB=$(STITCH_DB) $(PNR_RUN) flow/detail_place.tcl 2>&1 | tee $(@D)/log.txt
 
-# 8. Picture of the placed layout, drawn by OpenROAD since the router draws none
+# Picture of the placed layout, drawn by OpenROAD since the router draws none
 PICTURE_DIR = $(FLOW_DIR)/pictures
 PICTURE = $(PICTURE_DIR)/placed.png
 OPENROAD ?= openroad
@@ -152,7 +152,7 @@ $(PICTURE): $(PICTURE_DIR)/inputs.sha
 		$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(@D)/log.txt
 	test -s $@
 
-# 9. Floorplan check of the placed design
+# Floorplan check of the placed design
 CHECK_DIR = $(FLOW_DIR)/check
 check-floorplan: $(DETAIL_DB)
 	mkdir -p $(CHECK_DIR)
@@ -160,7 +160,7 @@ check-floorplan: $(DETAIL_DB)
 		--plan $(FLOORPLAN_DIR)/plan.json --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
 		--settings flow/config.mk --limits signoff/$(DESIGN).limits.toml 2>&1 | tee $(CHECK_DIR)/check_floorplan.txt
 
-# 10. Early sign-off on the placed DEF
+# Early sign-off on the placed DEF
 early: $(DETAIL_DB)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(FLOW_DIR)/early
 
@@ -213,3 +213,116 @@ ci:
 
 .PHONY: signoff-function signoff-early check-iteration-latency check-reset-xcheck check-accumulator-loops \
 	check-vt ci
+
+# Both corners from the tree on: slow for setup, fast for hold. The SRAMs have one view, read in both.
+FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
+SHIFT_SDC ?= constraints/shift.sdc
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+TECH_LYT = $(PLATFORM_DIR)/KLayout/asap7.lyt
+SC_GDS = $(foreach vt,$(LEF_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
+
+export FAST_LIBS RCX_RULES CLOCK_WIRE_LAYER CLOCK_MIN_LAYER CTS_ROOT_BUFFER CTS_BUFFERS SRAM_CLOCK_LEAD PNR_CTS_OPTIONS
+export SHIFT_SDC SETUP_MARGIN HOLD_MARGIN FILL_CELLS
+
+TREE_SETTINGS = $(LIB_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER CLOCK_MIN_LAYER
+REPAIR_SETTINGS = $(TREE_SETTINGS) SETUP_MARGIN HOLD_MARGIN
+CORNER_SCRIPTS = $(FUNC_SDC) $(SHIFT_SDC) flow/corners.tcl flow/save.tcl flow/report.tcl
+
+# Clock, slack and SRAM hold of a stage in each mode at each corner, one session each: $(call corner_reports,PARASITICS)
+define mode_report
+	@echo "timing report, $(5) mode, $(3) corner"
+	@STAGE_DB=$(@D)/$(DESIGN).odb MODE_SDC=$(2) CORNER=$(3) CORNER_LIBS='$(4)' PARASITICS=$(1) REPORT=$(@D)/timing_$(5)_$(3).txt \
+		PATHS=$(@D)/paths_$(5)_$(3).txt $(PNR_RUN) flow/report.tcl > $(@D)/report_$(5)_$(3).log 2>&1
+endef
+define corner_reports
+	$(call mode_report,$(1),$(FUNC_SDC),slow,$(SLOW_LIBS),func)
+	$(call mode_report,$(1),$(FUNC_SDC),fast,$(FAST_LIBS),func)
+	$(call mode_report,$(1),$(SHIFT_SDC),slow,$(SLOW_LIBS),shift)
+	$(call mode_report,$(1),$(SHIFT_SDC),fast,$(FAST_LIBS),shift)
+	@cat $(@D)/timing_func_slow.txt $(@D)/timing_func_fast.txt
+	@grep -h '^hold' $(@D)/timing_shift_slow.txt $(@D)/timing_shift_fast.txt
+endef
+
+# 8. Clock tree, built at the slow corner
+CTS_DIR = $(FLOW_DIR)/8_cts
+CTS_DB = $(CTS_DIR)/$(DESIGN).odb
+CTS_SETTINGS = $(TREE_SETTINGS) CTS_ROOT_BUFFER CTS_BUFFERS SRAM_CLOCK_LEAD PNR_CTS_OPTIONS
+
+$(CTS_DIR)/inputs.sha: $(DETAIL_DB) FORCE
+	$(call stamp,$(DETAIL_DB) $(CORNER_SCRIPTS) flow/load.tcl flow/timing.tcl flow/cts.tcl,$(CTS_SETTINGS))
+
+$(CTS_DB): $(CTS_DIR)/inputs.sha
+	STAGE_DIR=$(@D) PREV_DB=$(DETAIL_DB) $(PNR_RUN) flow/cts.tcl 2>&1 | tee $(@D)/log.txt
+	$(call corner_reports,placement)
+
+# 9. Repairs behind the tree
+POST_CTS_DIR = $(FLOW_DIR)/9_post_cts
+POST_CTS_DB = $(POST_CTS_DIR)/$(DESIGN).odb
+
+$(POST_CTS_DIR)/inputs.sha: $(CTS_DB) FORCE
+	$(call stamp,$(CTS_DB) $(CORNER_SCRIPTS) flow/post_cts.tcl flow/shift_hold.tcl,$(REPAIR_SETTINGS))
+
+$(POST_CTS_DB): $(POST_CTS_DIR)/inputs.sha
+	STAGE_DIR=$(@D) PREV_DB=$(CTS_DB) $(PNR_RUN) flow/post_cts.tcl 2>&1 | tee $(@D)/log.txt
+	$(call corner_reports,placement)
+
+# 10. Global route and repairs on its wires
+GROUTE_DIR = $(FLOW_DIR)/10_global_route
+GROUTE_DB = $(GROUTE_DIR)/$(DESIGN).odb
+
+$(GROUTE_DIR)/inputs.sha: $(POST_CTS_DB) FORCE
+	$(call stamp,$(POST_CTS_DB) $(CORNER_SCRIPTS) flow/global_route.tcl flow/shift_hold.tcl,$(REPAIR_SETTINGS))
+
+$(GROUTE_DB): $(GROUTE_DIR)/inputs.sha
+	STAGE_DIR=$(@D) PREV_DB=$(POST_CTS_DB) $(PNR_RUN) flow/global_route.tcl 2>&1 | tee $(@D)/log.txt
+	$(call corner_reports,global_route)
+
+# 11. Detailed route, on cores of its own
+ROUTE_DIR = $(FLOW_DIR)/11_detail_route
+ROUTE_DB = $(ROUTE_DIR)/$(DESIGN).odb
+
+$(ROUTE_DIR)/inputs.sha: $(GROUTE_DB) FORCE
+	$(call stamp,$(GROUTE_DB) $(CORNER_SCRIPTS) flow/detail_route.tcl,$(TREE_SETTINGS) PNR_THREADS)
+
+$(ROUTE_DB): $(ROUTE_DIR)/inputs.sha
+	STAGE_DIR=$(@D) PREV_DB=$(GROUTE_DB) taskset -c $(ROUTER_CPUS) $(PNR_RUN) flow/detail_route.tcl 2>&1 | tee $(@D)/log.txt
+	$(call corner_reports,$(@D)/$(DESIGN).spef)
+
+# 12. Fill
+FILL_DIR = $(FLOW_DIR)/12_fill
+FILL_DB = $(FILL_DIR)/$(DESIGN).odb
+
+$(FILL_DIR)/inputs.sha: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) flow/load.tcl flow/save.tcl flow/fill.tcl,$(LIB_SETTINGS) FILL_CELLS)
+
+$(FILL_DB): $(FILL_DIR)/inputs.sha
+	STAGE_DIR=$(@D) PREV_DB=$(ROUTE_DB) $(PNR_RUN) flow/fill.tcl 2>&1 | tee $(@D)/log.txt
+
+# 13. Final database, DEF, netlist and parasitics, and the GDS
+FINAL_DIR = $(FLOW_DIR)/final
+FINAL_DB = $(FINAL_DIR)/$(DESIGN).odb
+FINAL_GDS = $(FINAL_DIR)/$(DESIGN).gds
+
+$(FINAL_DIR)/inputs.sha: $(FILL_DB) FORCE
+	$(call stamp,$(FILL_DB) $(CORNER_SCRIPTS) flow/final.tcl,$(TREE_SETTINGS))
+
+$(FINAL_DB): $(FINAL_DIR)/inputs.sha
+	STAGE_DIR=$(@D) PREV_DB=$(FILL_DB) $(PNR_RUN) flow/final.tcl 2>&1 | tee $(@D)/log.txt
+	$(call corner_reports,$(@D)/$(DESIGN).spef)
+
+$(FINAL_DIR)/gds.sha: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DIR)/$(DESIGN).def flow/gds.py $(TECH_LYT) $(SC_GDS),PYTHON_EXE)
+
+$(FINAL_GDS): $(FINAL_DIR)/gds.sha
+	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DIR)/$(DESIGN).def --top $(DESIGN) --tech $(TECH_LYT) \
+		--lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --gds $(SC_GDS) --empty 'fakeram.*' --out $@ 2>&1 | tee $(@D)/gds_log.txt
+
+.PHONY: cts post-cts route-global route fill final gds
+cts: $(CTS_DB)
+post-cts: $(POST_CTS_DB)
+route-global: $(GROUTE_DB)
+route: $(ROUTE_DB)
+fill: $(FILL_DB)
+final: $(FINAL_DB)
+gds: $(FINAL_GDS)

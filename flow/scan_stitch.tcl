@@ -244,7 +244,7 @@ while {[llength $loads] > $fanout} {
     set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group]}]
     set name "scan_en_tree_${level}_$buffers"
     set buffer [odb::dbInst_create $block $tree_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_out"]
     foreach load $group {
       [lindex $load 0] disconnect
       [lindex $load 0] connect $net
