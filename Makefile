@@ -204,6 +204,9 @@ check-reset-xcheck:
 check-accumulator-loops: $(NETLIST)
 	bash tools/own_accumulator_loops.sh
 
+check-route: $(FINAL_DB)
+	python3 scripts/route_check.py
+
 check-vt: $(DETAIL_DB)
 	python3 scripts/vt_share.py $(PLACED_DEF)
 
@@ -212,7 +215,7 @@ ci:
 	python3 scripts/checks.py
 
 .PHONY: signoff-function signoff-early check-iteration-latency check-reset-xcheck check-accumulator-loops \
-	check-vt ci
+	check-vt check-route ci
 
 # Both corners from the tree on: slow for setup, fast for hold. The SRAMs have one view, read in both.
 FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))

@@ -15,6 +15,7 @@ CHECKS = [
     ("reset-xcheck", "make check-reset-xcheck", 20),
     ("early", "make signoff-early", 30),
     ("floorplan", "make check-floorplan", 5),
+    ("route", "make final gds check-route", 90),
     ("vt-share", "make check-vt", 5),
     ("accumulator-loops", "make check-accumulator-loops", 60),
 ]
