@@ -321,7 +321,19 @@ $(FINAL_GDS): $(FINAL_DIR)/gds.sha
 	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DIR)/$(DESIGN).def --top $(DESIGN) --tech $(TECH_LYT) \
 		--lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --gds $(SC_GDS) --empty 'fakeram.*' --out $@ 2>&1 | tee $(@D)/gds_log.txt
 
-.PHONY: cts post-cts route-global route fill final gds
+# Picture of the routed layout
+ROUTED_PICTURE = $(PICTURE_DIR)/routed.png
+
+$(PICTURE_DIR)/routed.sha: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DIR)/$(DESIGN).def flow/picture.tcl,OPENROAD)
+
+$(ROUTED_PICTURE): $(PICTURE_DIR)/routed.sha
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE=$@ \
+		$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(@D)/routed_log.txt
+	test -s $@
+
+.PHONY: cts post-cts route-global route fill final gds routed-picture
+routed-picture: $(ROUTED_PICTURE)
 cts: $(CTS_DB)
 post-cts: $(POST_CTS_DB)
 route-global: $(GROUTE_DB)

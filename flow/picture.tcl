@@ -1,4 +1,4 @@
-# Picture of the placed layout: cells, macros, pins and blockages, without the supply mesh
+# Picture of a layout: cells, macros, pins, blockages and wires, without the supply mesh
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
