@@ -21,8 +21,10 @@ add_pdn_stripe -grid core -layer M9 -width $mesh -pitch $mesh_pitch -offset [exp
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# Cuts of V6 and V7 at the stock pitch stand too close for the kit's rules, and so do V8 cuts between the wide straps
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Cuts of V6 and V7 at the stock pitch stand too close for the kit's rules, and so do V8 cuts between the wide straps.
+# The M6 and M7 pads of a stack from M5 to the 1.6 um M8 straps would be as tall as the strap, over the
+# kit's 0.64 um on M6, so each stack holds at most seven rows of cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Bank grids: denser M5 straps over each macro's M4 supply stripes. The grid keeps within half the row
@@ -31,7 +33,7 @@ set halo [expr {$::env(MACRO_HALO) / 2}]
 define_pdn_grid -name banks -macro -default -voltage_domains CORE -halo [list $halo $halo $halo $halo]
 add_pdn_stripe -grid banks -layer M5 -width $strap -pitch $::env(MACRO_M5_STRAP_PITCH) -offset [expr {$::env(MACRO_M5_STRAP_PITCH) / 2}]
 add_pdn_connect -grid banks -layers {M4 M5}
-add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 
 pdngen
 

@@ -13,4 +13,4 @@ flow-04,2026-12-23,889f6f9,detailed placement,-4357.0,-69609.4,-0.7,0,,39187,135
 flow-05,2026-12-23,2192432,detailed placement,-4356.1,-69544.1,-0.8,0,,36949,119337,"working-tree RTL synthesized by make synth into a side folder (104486 cells, 4 lanes); clk +1.4 at gen_lane[2] pair_ri, accumulator +57.0, apb_clk -174.0; IR estimate 1.46% VDD, 1.86% VSS; floorplan check passes"
 flow-06,2026-12-23,f0dab47,clock tree,-172.3,-487.0,-40.7,,,,,"netlist of 23:00 (104467 cells); stock tree, SRAMs balanced with the registers; clk group at slow before repair (clock gate enables), path delay group still -4407.5 from the old constraints; 221 SRAM inputs miss hold at fast"
 flow-07,2026-12-23,f0dab47,clock tree,-157.3,-496.0,-33.2,,,,,"flow-06 with each SRAM gate moved up the tree and the ingress gate copied for the estimate banks; 10 SRAM inputs miss hold at fast"
-flow-08,2026-12-24,9b38e72,final,13.5,0,8.8,0,0,37833,126444,"working-tree RTL of 23:40 (104504 cells), synthesis to GDS in about 4 min; setup at slow, hold at fast in func and shift, all groups met; clk insertion 283.0 ps mean and 27.0 ps skew at slow, 181.9 and 21.0 at fast; SRAMs 21 to 31 ps ahead at slow; 4485 hold buffers, most on scan chains; port buffers and scan_en tree kept at its sizes after the first sign-off; cells are instances without fill"
+flow-08,2026-12-24,9b38e72,final,23.7,0,6.3,0,0,37831,126147,"working-tree RTL of 23:40 (104504 cells); setup at slow, hold at fast in func and shift, all groups met; clk insertion 267.8 ps mean and 25.1 ps skew at slow, 173.3 and 26.5 at fast; SRAMs 21 to 50 ps ahead at slow; 4815 hold buffers, most on scan chains; port buffers, scan_en tree kept at its sizes, seven cut rows in the M5 to M8 stacks (IR estimate 1.83% VDD, 2.26% VSS); sign-off setup +28.1 hold +7.4, drc and lvs pass; cells are instances without fill"
