@@ -158,9 +158,9 @@ Early sign-off on the netlist::
 Not checked
 -----------
 
-The placed-cell figures are estimates, to be replaced by the first placement.
-The package default of ``SERPENS_LANES`` is still 8, so ``make synth`` needs
-``LANES=4`` until it changes, and ``design.json`` lacks the three helper
-modules. The constraints after the clock tree (``::clock_tree_built`` at 1)
+The placed-cell figures are estimates, to be replaced by the first placement
+(the routed layout later had 118,071 cells, see ``signoff-01-first-full.rst``).
+The package default of ``SERPENS_LANES`` was then changed to 4 and the
+submodule files were added to ``design.json``. The constraints after the clock tree (``::clock_tree_built`` at 1)
 were read in OpenSTA on this netlist without a tree, where ``at_mean_arrival``
 gave reference pins without error; their values mean nothing before a tree.
