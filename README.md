@@ -20,14 +20,15 @@ both modes.
 ## Targets and results
 
 Figures name the run that gave them. "CI run a1a1409" is a landing run of
-`.ci/run` on a clean checkout of commit a1a1409; "sign-off run full1" is
+`.ci/run` on a clean checkout of commit a1a1409 (c948f1b: its layout checks
+alone, after the grid change); "sign-off run full1" is
 `signoff run --only` on the routed layout of that RTL; the runs and report
 excerpts are in `runs/signoff-01-first-full.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 739.82 ps | setup +13.5 ps (func, routed, SS); +25.9 ps after placement | CI run a1a1409 |
-| hold | 8 ps uncertainty, SS and FF | +8.8 ps (func and shift, routed, FF) | CI run a1a1409 |
+| core clock, SS 0.63 V 100 C | 739.82 ps | setup +23.7 ps (func, routed, SS); +25.9 ps after placement (a1a1409) | CI run c948f1b |
+| hold | 8 ps uncertainty, SS and FF | +6.3 ps (func and shift, routed, FF) | CI run c948f1b |
 | scan shift | 100 MHz, 16 chains | 16 chains, one clock each; shift setup +4.2 ns, hold +8.8 ps | CI run a1a1409 |
 | full report, 32 ports, 19 subbands, rank 2, 8 iterations | 20,000 cycles at 4 lanes | 16,099 cycles (`FIGURE report_cycles`) | bench `workload`, CI run a1a1409 |
 | iteration latency | 22 cycles at 4 lanes | 21 cycles | own check, CI run a1a1409 |
