@@ -30,7 +30,7 @@ SLOW_LIBS = $(LIB_DIR)/asap7sc7p5t_SEQ_$(firstword $(VT_FLAVORS))VT_SS_nldm_2201
 RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 
 export DESIGN NETLIST FUNC_SDC PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS SLOW_LIBS RC_TCL SITE DONT_USE
-export CORE_UTILIZATION DIE_ASPECT CORE_MARGIN TAP_CELL TAP_DISTANCE
+export CORE_UTILIZATION DIE_SIZE DIE_ASPECT CORE_MARGIN TAP_CELL TAP_DISTANCE
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER TOP_SUPPLY_LAYER SCAN_TWINS SCAN_TIE_CELL SCAN_INVERTER_CELL
 export EST_BANK_MASTER EST_BANK_PATTERN COV_BANK_MASTER COV_BANK_PATTERN COEF_BANK_PATTERN
 export CHANNEL_TRACK_USE CHANNEL_MIN SOUTH_STRIP_MIN MACRO_HALO NORTH_MACRO_ORDER
@@ -60,7 +60,7 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 # 1. Floorplan
 FLOORPLAN_DIR = $(FLOW_DIR)/1_floorplan
 FLOORPLAN_DB = $(FLOORPLAN_DIR)/$(DESIGN).odb
-FLOORPLAN_SETTINGS = $(LIB_SETTINGS) CORE_UTILIZATION DIE_ASPECT CORE_MARGIN TAP_CELL TAP_DISTANCE \
+FLOORPLAN_SETTINGS = $(LIB_SETTINGS) CORE_UTILIZATION DIE_SIZE DIE_ASPECT CORE_MARGIN TAP_CELL TAP_DISTANCE \
 	MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_TWINS EST_BANK_MASTER EST_BANK_PATTERN COV_BANK_MASTER \
 	COV_BANK_PATTERN COEF_BANK_PATTERN CHANNEL_TRACK_USE CHANNEL_MIN SOUTH_STRIP_MIN MACRO_HALO NORTH_MACRO_ORDER
 
@@ -215,7 +215,20 @@ ci:
 	python3 scripts/checks.py
 
 .PHONY: signoff-function signoff-early check-iteration-latency check-reset-xcheck check-accumulator-loops \
-	check-vt check-route ci
+	check-vt check-route ci signoff
+
+# Whole sign-off: every stage to GDS, the command on all of it, then the project's own checks.
+# Both verdicts are printed; the target passes only on SIGNOFF PASS and no failed own check.
+SIGNOFF_CORES ?= 3
+signoff: final gds routed-picture
+	@mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/whole $(SIGNOFF_ARGS) \
+		2>&1 | tee $(SIGNOFF_DIR)/whole.log || true
+	python3 scripts/checks.py --own 2>&1 | tee $(SIGNOFF_DIR)/own.log || true
+	@echo "sign-off:   $$(tail -n 1 $(SIGNOFF_DIR)/whole.log)"
+	@echo "own checks: $$(tail -n 1 $(SIGNOFF_DIR)/own.log)"
+	@tail -n 1 $(SIGNOFF_DIR)/whole.log | grep -q '^SIGNOFF PASS'
+	@tail -n 1 $(SIGNOFF_DIR)/own.log | grep -q ' 0 failed$$'
 
 # Both corners from the tree on: slow for setup, fast for hold. The SRAMs have one view, read in both.
 FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))

@@ -12,6 +12,9 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*
 # Floorplan
 CORE_UTILIZATION = 62
 DIE_ASPECT = 1.5
+# The outline frozen with the RTL: 62% of the core after the scan swap, with taps, at 1.5:1.
+# Left empty, the floorplan sizes the die from the netlist by the two settings above.
+DIE_SIZE = 302.832 201.96
 CORE_MARGIN = 2.16
 TAP_CELL = TAPCELL_ASAP7_75t_R
 TAP_DISTANCE = 25

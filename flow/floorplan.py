@@ -285,7 +285,11 @@ def main():
     halo = number("MACRO_HALO")
     taps = 0
     for _ in range(3):
-        core = outline((swapped_area + taps * tap_area + macro_area) / utilization, aspect, margin, site_width, row_height)
+        if os.environ.get("DIE_SIZE"):
+            die_width, die_height = (float(value) for value in setting("DIE_SIZE").split())
+            core = [margin, margin, die_width - margin, die_height - margin]
+        else:
+            core = outline((swapped_area + taps * tap_area + macro_area) / utilization, aspect, margin, site_width, row_height)
         placements, channels, figures = macro_plan(facts, core, row_height, site_width)
         boxes = [(x, y, x + width, y + height) for _, x, y, _, width, height in placements]
         taps = count_taps(core, boxes, halo, number("TAP_DISTANCE"), row_height)

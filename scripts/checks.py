@@ -21,10 +21,17 @@ CHECKS = [
 ]
 
 
+# The project's own checks that follow a whole sign-off run, on the layout that it judged
+OWN = ["iteration-latency", "reset-xcheck", "floorplan", "route", "vt-share", "accumulator-loops"]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--only", nargs="*", help="names of the checks to run")
+    parser.add_argument("--own", action="store_true", help="the own checks of a whole sign-off run")
     args = parser.parse_args()
+    if args.own:
+        args.only = OWN
 
     selected = [c for c in CHECKS if not args.only or c[0] in args.only]
     if args.only:
