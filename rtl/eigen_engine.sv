@@ -355,8 +355,8 @@ module eigen_engine
   end
 
   // Dr across the lanes
-  logic signed [35:0] dr_pair [4];
-  logic signed [35:0] dr_quad [2];
+  logic [3:0][35:0]   dr_pair;
+  logic [1:0][35:0]   dr_quad;
   logic signed [35:0] dr;
   logic [2:0]         dr_stage;
   logic               dr_sum;
@@ -468,12 +468,12 @@ module eigen_engine
   // With q and g the quotient and guard bit of the shifted product, T is q plus the rounding
   // of g, so R - T is formed in one adder as R + ~q + ~(g & round). Because R fits 16 bits,
   // the shifted product is clamped to 18 bits first: any larger T saturates Q2 the same way.
-  logic signed [17:0] guard_value [LANES][2];
-  logic               guard_sticky [LANES][2];
-  logic               guard_negative [LANES][2];
-  logic signed [17:0] difference [LANES][2];
-  logic               round_up [LANES][2];
-  logic               carry_in [LANES][2];
+  logic [LANES-1:0][1:0][17:0] guard_value;
+  logic [LANES-1:0][1:0]       guard_sticky;
+  logic [LANES-1:0][1:0]       guard_negative;
+  logic [LANES-1:0][1:0][17:0] difference;
+  logic [LANES-1:0][1:0]       round_up;
+  logic [LANES-1:0][1:0]       carry_in;
   logic [LANES-1:0][31:0] column_half;
 
   always_comb begin
