@@ -354,3 +354,30 @@ route: $(ROUTE_DB)
 fill: $(FILL_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
+
+# Clock tree in both modes at three corners, one session each on four threads, from the final parasitics
+TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
+CLOCKS_DIR = $(FLOW_DIR)/clocks
+
+define clock_report
+	@echo "clock report, $(1) mode, $(2) corner"
+	@STAGE_DB=$(FINAL_DB) MODE_SDC=$(3) CORNER=$(2) CORNER_LIBS='$(4)' PARASITICS=$(FINAL_DIR)/$(DESIGN).spef \
+		REPORT=$(CLOCKS_DIR)/clocks_$(1)_$(2).txt $(PNR_RUN) flow/clock_report.tcl > $(CLOCKS_DIR)/clocks_$(1)_$(2).log 2>&1 \
+		|| { tail -n 20 $(CLOCKS_DIR)/clocks_$(1)_$(2).log; exit 1; }
+endef
+
+check-clocks: PNR_THREADS = 4
+check-clocks: $(FINAL_DB)
+	mkdir -p $(CLOCKS_DIR)
+	rm -f $(CLOCKS_DIR)/clocks_*.txt
+	$(call clock_report,func,slow,$(FUNC_SDC),$(SLOW_LIBS))
+	$(call clock_report,func,typical,$(FUNC_SDC),$(TYPICAL_LIBS))
+	$(call clock_report,func,fast,$(FUNC_SDC),$(FAST_LIBS))
+	$(call clock_report,shift,slow,$(SHIFT_SDC),$(SLOW_LIBS))
+	$(call clock_report,shift,typical,$(SHIFT_SDC),$(TYPICAL_LIBS))
+	$(call clock_report,shift,fast,$(SHIFT_SDC),$(FAST_LIBS))
+	python3 scripts/clock_summary.py --reports $(CLOCKS_DIR) --skew-limit $(CLOCK_SKEW_LIMIT) \
+		--slew-limit $(CLOCK_SLEW_LIMIT) --port-offset-pct $(PORT_OFFSET_PCT) \
+		--port-offset-limit $(PORT_OFFSET_LIMIT) | tee $(CLOCKS_DIR)/summary.txt
+
+.PHONY: check-clocks

@@ -80,6 +80,13 @@ HOLD_MARGIN = 10
 ROUTER_CPUS = 0-7
 FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
+# Clock checks of the final layout: flop skew of clk, clock-path slew at the typical corner,
+# and port registers within a share of the period or a fixed time of the flop mean (ps)
+CLOCK_SKEW_LIMIT = 60
+CLOCK_SLEW_LIMIT = 60
+PORT_OFFSET_PCT = 5
+PORT_OFFSET_LIMIT = 30
+
 # Floorplan check
 UTILIZATION_TOLERANCE = 0.5
 PLACED_UTILIZATION_MAX = 70

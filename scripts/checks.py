@@ -16,13 +16,14 @@ CHECKS = [
     ("early", "make signoff-early", 30),
     ("floorplan", "make check-floorplan", 5),
     ("route", "make final gds check-route", 90),
+    ("clocks", "make check-clocks", 20),
     ("vt-share", "make check-vt", 5),
     ("accumulator-loops", "make check-accumulator-loops", 60),
 ]
 
 
 # The project's own checks that follow a whole sign-off run, on the layout that it judged
-OWN = ["iteration-latency", "reset-xcheck", "floorplan", "route", "vt-share", "accumulator-loops"]
+OWN = ["iteration-latency", "reset-xcheck", "floorplan", "route", "clocks", "vt-share", "accumulator-loops"]
 
 
 def main():
