@@ -188,7 +188,8 @@ FORCE:
 
 # Project checks and sign-off runs
 SIGNOFF_DIR = build/signoff-runs
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Coverage joined at the RTL freeze
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 signoff-function:
 	signoff run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_DIR)/function
@@ -203,9 +204,6 @@ check-reset-xcheck:
 
 check-accumulator-loops: $(NETLIST)
 	bash tools/own_accumulator_loops.sh
-
-check-route: $(FINAL_DB)
-	python3 scripts/route_check.py
 
 check-vt: $(DETAIL_DB)
 	python3 scripts/vt_share.py $(PLACED_DEF)
@@ -381,3 +379,12 @@ check-clocks: $(FINAL_DB)
 		--port-offset-limit $(PORT_OFFSET_LIMIT) | tee $(CLOCKS_DIR)/summary.txt
 
 .PHONY: check-clocks
+
+# Checks of the routed layout, after the stage variables above
+check-route: $(FINAL_DB)
+	python3 scripts/route_check.py
+
+check-scan-shift: $(FINAL_DB)
+	bash tools/own_scan_shift.sh
+
+.PHONY: check-scan-shift

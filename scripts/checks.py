@@ -9,7 +9,7 @@ import time
 # name, command, minutes allowed
 CHECKS = [
     ("model", "python3 model/test_model.py", 5),
-    ("function", "make signoff-function", 90),
+    ("function", "make signoff-function", 120),
     ("flow", "make place", 90),
     ("iteration-latency", "make check-iteration-latency", 20),
     ("reset-xcheck", "make check-reset-xcheck", 20),
@@ -17,13 +17,14 @@ CHECKS = [
     ("floorplan", "make check-floorplan", 5),
     ("route", "make final gds check-route", 90),
     ("clocks", "make check-clocks", 20),
+    ("scan-shift", "make check-scan-shift", 30),
     ("vt-share", "make check-vt", 5),
     ("accumulator-loops", "make check-accumulator-loops", 60),
 ]
 
 
 # The project's own checks that follow a whole sign-off run, on the layout that it judged
-OWN = ["iteration-latency", "reset-xcheck", "floorplan", "route", "clocks", "vt-share", "accumulator-loops"]
+OWN = ["iteration-latency", "reset-xcheck", "floorplan", "route", "clocks", "scan-shift", "vt-share", "accumulator-loops"]
 
 
 def main():
