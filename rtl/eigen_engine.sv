@@ -355,8 +355,11 @@ module eigen_engine
   end
 
   // Dr across the lanes
-  logic [3:0][35:0]   dr_pair;
-  logic [1:0][35:0]   dr_quad;
+  localparam int PAIRS = (LANES + 1) / 2;
+  localparam int QUADS = (PAIRS + 1) / 2;
+
+  logic [PAIRS-1:0][35:0] dr_pair;
+  logic [QUADS-1:0][35:0] dr_quad;
   logic signed [35:0] dr;
   logic [2:0]         dr_stage;
   logic               dr_sum;
@@ -373,17 +376,18 @@ module eigen_engine
 
   always_ff @(posedge clk) begin
     if (dr_sum) begin
-      for (int i = 0; i < 4; i++) begin
-        dr_pair[i] <= 36'(signed'(2 * i < LANES ? lane_acc_a[(2 * i) % LANES][35:0] : 36'd0))
-                      + 36'(signed'(2 * i + 1 < LANES ? lane_acc_a[(2 * i + 1) % LANES][35:0] : 36'd0));
+      for (int i = 0; i < PAIRS; i++) begin
+        dr_pair[i] <= lane_acc_a[2 * i][35:0]
+                      + (2 * i + 1 < LANES ? lane_acc_a[(2 * i + 1) % LANES][35:0] : 36'd0);
       end
     end
     if (dr_stage[0]) begin
-      dr_quad[0] <= dr_pair[0] + dr_pair[1];
-      dr_quad[1] <= dr_pair[2] + dr_pair[3];
+      for (int q = 0; q < QUADS; q++) begin
+        dr_quad[q] <= dr_pair[2 * q] + (2 * q + 1 < PAIRS ? dr_pair[(2 * q + 1) % PAIRS] : 36'd0);
+      end
     end
     if (dr_stage[1]) begin
-      dr <= dr_quad[0] + dr_quad[1];
+      dr <= dr_quad[0] + (QUADS > 1 ? dr_quad[QUADS - 1] : 36'd0);
     end
   end
 
