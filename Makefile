@@ -382,9 +382,9 @@ check-clocks: $(FINAL_DB)
 
 # Checks of the routed layout, after the stage variables above
 check-route: $(FINAL_DB)
-	python3 scripts/route_check.py
+	python3 scripts/route_check.py --route-log $(ROUTE_DIR)/log.txt --reports $(FINAL_DIR)
 
 check-scan-shift: $(FINAL_DB)
-	bash tools/own_scan_shift.sh
+	SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v CHAIN_TABLE=$(STITCH_DIR)/chains.txt bash tools/own_scan_shift.sh
 
 .PHONY: check-scan-shift
