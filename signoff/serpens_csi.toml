@@ -2,10 +2,14 @@ include = "signoff/serpens_csi.limits.toml"
 design = "design.json"
 patience = 3
 
+# The layout flow's folder, as make's FLOW_DIR
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/serpens_csi.v"
-def = "build/flow/final/serpens_csi.def"
-gds = "build/flow/final/serpens_csi.gds"
+synth = "$flow/synth/serpens_csi.v"
+def = "$flow/final/serpens_csi.def"
+gds = "$flow/final/serpens_csi.gds"
 
 [[mode]]
 name = "func"
@@ -54,6 +58,6 @@ reason = "CFG is held while ENABLE or BUSY is high and copied only when the core
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb.prdata[31]"]
+from = ["u_apb.*"]
 to = ["scan_out"]
-reason = "the last flop of the APB-domain scan chain drives its scan output, which carries data only while the chain shifts in scan mode"
+reason = "the last flop of the APB-domain scan chain, whichever APB register the stitch puts there, drives its scan output, which carries data only while the chain shifts in scan mode"
