@@ -353,7 +353,8 @@ fill: $(FILL_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
-# Clock tree in both modes at three corners, one session each on four threads, from the final parasitics
+# Clock tree in both modes at three corners, one session each, from the final parasitics. The sessions
+# keep the flow's thread count: a target-specific one would reach the stage stamps and redo the routing.
 TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
 CLOCKS_DIR = $(FLOW_DIR)/clocks
 
@@ -364,7 +365,6 @@ define clock_report
 		|| { tail -n 20 $(CLOCKS_DIR)/clocks_$(1)_$(2).log; exit 1; }
 endef
 
-check-clocks: PNR_THREADS = 4
 check-clocks: $(FINAL_DB)
 	mkdir -p $(CLOCKS_DIR)
 	rm -f $(CLOCKS_DIR)/clocks_*.txt
