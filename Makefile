@@ -387,4 +387,12 @@ check-route: $(FINAL_DB)
 check-scan-shift: $(FINAL_DB)
 	SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v CHAIN_TABLE=$(STITCH_DIR)/chains.txt bash tools/own_scan_shift.sh
 
-.PHONY: check-scan-shift
+# The final netlist against the RTL with scan held off, and the same proof on a copy with one gate
+# changed, which must fail
+check-equiv: $(FINAL_DB)
+	EQUIV_NETLIST=$(FINAL_DIR)/$(DESIGN).v bash tools/own_equiv.sh
+
+check-equiv-self-test: $(FINAL_DB)
+	EQUIV_NETLIST=$(FINAL_DIR)/$(DESIGN).v bash tools/own_equiv.sh --self-test
+
+.PHONY: check-scan-shift check-equiv check-equiv-self-test

@@ -18,13 +18,14 @@ CHECKS = [
     ("route", "make final gds check-route", 90),
     ("clocks", "make check-clocks", 20),
     ("scan-shift", "make check-scan-shift", 30),
+    ("equiv", "make check-equiv", 60),
     ("vt-share", "make check-vt", 5),
     ("accumulator-loops", "make check-accumulator-loops", 60),
 ]
 
 
 # The project's own checks that follow a whole sign-off run, on the layout that it judged
-OWN = ["iteration-latency", "reset-xcheck", "floorplan", "route", "clocks", "scan-shift", "vt-share", "accumulator-loops"]
+OWN = ["iteration-latency", "reset-xcheck", "floorplan", "route", "clocks", "scan-shift", "equiv", "vt-share", "accumulator-loops"]
 
 
 def main():
