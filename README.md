@@ -11,40 +11,94 @@ complex MAC lanes.
 
 ![routed layout](doc/images/routed.png)
 
-**Status: not signed off.** No whole sign-off run has been made yet. Partial
-runs on the routed layout pass every check they judge but `rtl`, which stands
-in `signoff/pending` with its figure, and `goals`, which needs the bench run in
-the same run. Setup and hold are met at SS, TT and FF in
-both modes.
+**Status: SIGNOFF PASS.** One complete run of the sign-off command on the
+routed layout of commit bdfe617 gave `SIGNOFF PASS` (28 checks passed, the
+rest not applicable), with nothing pending, and every own check passes on the
+same layout. The RTL is proposed for freeze (below).
 
 ## Targets and results
 
-Figures name the run that gave them. "CI run a1a1409" is a landing run of
-`.ci/run` on a clean checkout of commit a1a1409 (c948f1b: its layout checks
-alone, after the grid change); "sign-off run full1" is
-`signoff run --only` on the routed layout of that RTL; the runs and report
-excerpts are in `runs/signoff-01-first-full.rst`.
+Figures name the run that gave them. "Sign-off run whole3" is one complete
+`signoff run --record` on the routed layout of commit bdfe617, built with
+`make final gds FLOW_DIR=build/flow3`; its report excerpts are in
+`runs/signoff-02-whole.rst` and its figures in `runs/signoff.csv`. "Own
+checks" are the project's scripts on the same layout (`runs/checks-01-own.rst`),
+and "CI run 689389c" is a run of `.ci/run` on a clean checkout of that commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 739.82 ps | setup +23.7 ps (func, routed, SS); +25.9 ps after placement (a1a1409) | CI run c948f1b |
-| hold | 8 ps uncertainty, SS and FF | +6.3 ps (func and shift, routed, FF) | CI run c948f1b |
-| scan shift | 100 MHz, 16 chains | 16 chains, one clock each; shift setup +4.2 ns, hold +8.8 ps | CI run a1a1409 |
-| full report, 32 ports, 19 subbands, rank 2, 8 iterations | 20,000 cycles at 4 lanes | 16,099 cycles (`FIGURE report_cycles`) | bench `workload`, CI run a1a1409 |
-| iteration latency | 22 cycles at 4 lanes | 21 cycles | own check, CI run a1a1409 |
-| accumulator path group | slack at least 0 at SS, one register stage | +21.8 ps routed; lane loops one stage | own checks, CI run a1a1409 |
-| size | about 80,000 placed cells | 104,504 synthesized, 118,071 placed and routed (LANES = 4) | CI run a1a1409; sign-off layout run |
-| SLVT share | at most 32% | 10.6% of cells | own check, CI run a1a1409 |
-| outline | 1.5:1, long side south, 62% | 302.83 x 201.96 um; 61.96% after the scan swap, 63.20% placed | floorplan check, CI run a1a1409 |
-| static IR drop | at most 3% a rail | 0.91% (6.4 mV), an estimate | sign-off run full1 |
-| power | (workload) | 115.5 mW, 77.5 mW of it SRAM (estimate) | sign-off run full1 |
-| router violations, DRC, LVS | none | 0 router violations; DRC pass on 131 of 651 windows; LVS pass | CI run a1a1409; sign-off run decks2 |
-| bench, mutants | all runs pass; 26 of 30 and 14 of 20 | 10 runs pass; 27 of 30 and 17 of 20 | CI run a1a1409 |
-| coverage | 90% of lines and branches | 99.4% lines, 98.6% branches | `runs/bench-01-mutants.rst` |
+| core clock, SS 0.63 V 100 C | 739.82 ps | setup +22.8 ps (func, SS); +152.4 ps at TT, +202.8 ps at FF; flow's own timing +17.3 ps | sign-off run whole3 |
+| hold | 8 ps uncertainty, SS and FF | +5.0 ps in func and shift (FF); +14.8 ps at TT, +25.0 ps at SS; flow's own timing +8.8 ps in func and shift | sign-off run whole3 |
+| scan shift | 100 MHz, 16 chains | 16 chains, one clock each, all shift a random pattern through (2,412 cycles, 0 broken) | own checks |
+| full report, 32 ports, 19 subbands, rank 2, 8 iterations | 20,000 cycles at 4 lanes | 16,099 cycles (`FIGURE report_cycles`), margin 3,901 | sign-off run whole3 (`goals`) |
+| iteration latency | 22 cycles at 4 lanes | 21 cycles | own checks |
+| accumulator path group | slack at least 0 at SS, one register stage | +42.4 ps routed (flow's timing); lane loops one stage | own checks |
+| clock tree | skew and insertion measured at each corner | `clk` 262.1 ps mean insertion and 22.4 ps skew at SS, 201.6 and 21.2 at TT, 168.5 and 22.5 at FF; clock-path slew 56.9 ps at TT (bound 60) | own checks (`check-clocks`) |
+| size | about 80,000 placed cells | 104,226 synthesized, 116,783 placed (LANES = 4) | sign-off run whole3 |
+| SLVT share | at most 32% | 9.3% of cells | own checks |
+| outline | 1.5:1, long side south, 62% | 302.832 x 201.96 um; 61.84% after the scan swap, 62.84% placed | own checks (floorplan) |
+| static IR drop | at most 3% a rail | 0.69% (4.8 mV), an estimate | sign-off run whole3 |
+| power | (workload) | 114.7 mW on the workload, 77.5 mW of it SRAM, 2.1 mW leakage at TT (estimate) | sign-off run whole3 |
+| router violations, DRC, LVS | none | 0 router violations; DRC 0 violations on 131 of the die's 651 windows; LVS pass | sign-off run whole3 |
+| equivalence | final netlist equal to the RTL, scan held off | proved (two steps, 40 s) | own checks (`check-equiv`) |
+| bench, mutants | all runs pass; 26 of 30 and 14 of 20 | 10 runs pass; 27 of 30 and 17 of 20 | sign-off run whole3 |
+| coverage | 90% of lines and branches | 99.4% lines, 98.6% branches | sign-off run whole3 |
 
 At 8 lanes, the same RTL takes 10,673 cycles for a full report (limit
 12,000) and 13 cycles an iteration (limit 14); the first synthesis at 8 lanes
 gave 140,028 cells, which is why 4 lanes were chosen (`runs/synth-07-lanes.rst`).
+The design is above the planned 80,000 placed cells at every lane count.
+
+## Sign-off
+
+`make signoff` builds every stage from the netlist to GDS, runs the sign-off
+command on all of it, then the project's own checks, and prints both verdicts.
+It passes only on `SIGNOFF PASS` with no failed own check. Items that fail and
+are accepted for now stand in `signoff/pending` with their figure and cause.
+The list is empty: nothing is pending.
+
+The own checks cover what the command does not measure: the scan shift through
+every chain, the four-state reset simulation, the equivalence proof, the
+iteration latency, the accumulator-loop trace with its path group's slack, the
+SLVT share, the floorplan (utilization, pin sides and order, chains), and the
+clock tree's insertion delay, skew and clock-path slew at every corner and mode.
+
+Known weak points:
+
+* Two reads in the eigen engine (`start_row` and `cov_rd`) can index past the
+  end of their arrays, and the RTL then reads an unknown value. The
+  equivalence proof lets those reads take any value.
+* Three mutants survive the benches, two of them in the normalizer's window
+  at a leading one of 4, which no reaching input was found for
+  (`runs/bench-01-mutants.rst`).
+* SRAM timing, power and IR drop rest on the macros' typical-only abstract
+  views, so they are estimates. DRC runs on a sample of the die's windows.
+* Clock-path slew at TT is 56.9 ps against the 60 ps bound.
+
+## RTL freeze
+
+The RTL is proposed for freeze at commit bdfe617 ("Eigen engine: Dr adder
+tree sized by the lane count"). The outline below is what 62% utilization of
+the core gives from the area after the scan swap, with taps and macros, at
+1.5:1 with the long side south, inside a 2.16 um core margin. `DIE_SIZE` in
+`flow/config.mk` holds it from now on, and the floorplan no longer sizes the
+die from the netlist.
+
+| figure | value |
+|---|---|
+| width | 302.832 um |
+| height | 201.960 um |
+| die_area_um2 | 61,160 |
+| core | 298.512 x 197.640 um (58,998 um2) |
+
+The area that set it was 16,285 um2 of cells and taps and 20,269 um2 of
+macros after the scan swap, 61.96% of the core, on the netlist of commit
+21000a2, one RTL change before the freeze commit (run flow-09 in
+`runs/runs.csv`). The frozen RTL has 108 registers fewer and fills the same
+core to 61.84% (16,215 um2), within the floorplan check's tolerance of 0.5
+points. Sized afresh from the frozen netlist, the floorplan would give
+302.292 x 201.960 um (61,051 um2), 0.54 um narrower;
+the proposal keeps the outline on which the complete sign-off run passed.
 
 ## Layout of the repository
 
@@ -60,7 +114,7 @@ gave 140,028 cells, which is why 4 lanes were chosen (`runs/synth-07-lanes.rst`)
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | run table (`runs.csv`) and a record of each run that decided something |
 | `tools/` | tool layer: make include, synthesis script, run scripts, versions |
-| `scripts/` | SLVT share, accumulator-loop trace, landing checks |
+| `scripts/` | SLVT share, accumulator-loop trace, scan chain table, clock summary, landing checks |
 
 ## Building and checking
 
@@ -73,11 +127,15 @@ KLayout and the `signoff` command, which is the project's sign-off. Only its
     make route final gds # clock tree, routing, final netlist and parasitics, GDS
     make ci              # the landing checks (the test command; .ci/run calls it)
 
-`make ci` runs the model's self-test, `signoff run --only lock,design,bench,mutants`,
-the flow at full size, `signoff run --early` on the placed DEF, the floorplan
-check, the SLVT share, the four-state reset check, the iteration-latency check
-and the accumulator-loop trace. It prints one line per check and
-`N passed, N failed`.
+`make ci` runs the model's self-test, `signoff run --only
+lock,design,bench,mutants,coverage`, the flow at full size through detailed
+routing and GDS, `signoff run --early` on the placed DEF, and the own checks:
+floorplan, routing (router violations and slack not listed as pending), clock
+tree, scan shift, equivalence of the final netlist with the RTL, SLVT share,
+four-state reset, iteration latency and accumulator loops. It prints one line
+per check and `N passed, N failed`.
+
+    make signoff         # everything to GDS, the whole sign-off and the own checks (outside CI)
 
 Figures that rest on the SRAM macros use their abstract views, which have a
 typical timing corner only, so they are estimates.
