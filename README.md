@@ -43,6 +43,7 @@ and "CI run 689389c" is a run of `.ci/run` on a clean checkout of that commit.
 | equivalence | final netlist equal to the RTL, scan held off | proved (two steps, 40 s) | own checks (`check-equiv`) |
 | bench, mutants | all runs pass; 26 of 30 and 14 of 20 | 10 runs pass; 27 of 30 and 17 of 20 | sign-off run whole3 |
 | coverage | 90% of lines and branches | 99.4% lines, 98.6% branches | sign-off run whole3 |
+| landing checks | `.ci/run` passes within 180 minutes | 13 passed, 0 failed, 77 minutes | CI run 689389c |
 
 At 8 lanes, the same RTL takes 10,673 cycles for a full report (limit
 12,000) and 13 cycles an iteration (limit 14); the first synthesis at 8 lanes
