@@ -66,9 +66,12 @@ clock tree's insertion delay, skew and clock-path slew at every corner and mode.
 
 Known weak points:
 
-* Two reads in the eigen engine (`start_row` and `cov_rd`) can index past the
-  end of their arrays, and the RTL then reads an unknown value. The
-  equivalence proof lets those reads take any value.
+* Two reads in the eigen engine can index past the end of their arrays, and
+  the RTL then reads an unknown value. `cov_rd[read_bank]` never does in
+  operation (the bank select takes 0 to 2 only). `start_row[subband]` does if
+  software writes `SUBBANDS` above 19: the hardware does not check CFG against
+  the ranges of the register map, and the interface leaves such values
+  undefined. The equivalence proof lets both reads take any value.
 * Three mutants survive the benches, two of them in the normalizer's window
   at a leading one of 4, which no reaching input was found for
   (`runs/bench-01-mutants.rst`).
