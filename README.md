@@ -69,7 +69,7 @@ Known weak points:
 * Two reads in the eigen engine can index past the end of their arrays, and
   the RTL then reads an unknown value. `cov_rd[read_bank]` never does in
   operation (the bank select takes 0 to 2 only). `start_row[subband]` does if
-  software writes `SUBBANDS` above 19: the hardware does not check CFG against
+  software writes `SUBBANDS` as 0 or above 19: the hardware does not check CFG against
   the ranges of the register map, and the interface leaves such values
   undefined. The equivalence proof lets both reads take any value.
 * Three mutants survive the benches, two of them in the normalizer's window
