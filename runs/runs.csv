@@ -17,3 +17,4 @@ flow-08,2026-12-24,9b38e72,final,23.7,0,6.3,0,0,37831,126147,"working-tree RTL o
 flow-09,2026-12-24,21000a2,final,14.4,0,9.2,0,0,37797,126779,"packed-array RTL (104589 cells); setup at slow, hold at fast in func and shift, all groups met; clk skew 33.8 ps at slow, 24.0 typical, 25.6 fast; clock-path slew 55.2 ps at typical; 118420 cells without taps and fill; 61.96% after the swap, 63.15% placed; flow 7 min 14 s on 8 threads"
 flow-10,2026-12-24,bdfe617,final,17.3,0,8.8,0,0,37697,125156,"Dr tree sized by LANES (104240 cells, 17705 registers); built with FLOW_DIR=build/flow3; clk skew 22.4 ps at slow, 21.2 typical, 22.5 fast; clock-path slew 56.9 ps at typical; accumulator +42.4; 61.84% after the swap, 62.84% placed; SLVT 9.3%; sign-off whole3: setup +22.8, hold +5.0, SIGNOFF PASS"
 ci-01,2026-12-24,689389c,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME: 13 passed, 0 failed in 76 min 41 s; function checks with coverage 3624 s, flow to GDS and route check 283 s, equiv 53 s, scan shift 6 s, clocks 19 s"
+signoff-03,2026-12-24,802b10e,make signoff,22.8,0,5.0,0,0,,116783,"make signoff on a clean clone: synthesis to GDS, SIGNOFF PASS (28 passed, record 18 of 18), own checks 9 passed, 0 failed; 91 min 29 s; figures equal to whole3"

@@ -121,3 +121,22 @@ Lines from whole3
 Still unchecked: DRC ran on a fifth of the windows, and the SRAMs' timing,
 power and drop rest on their typical-only abstract views. The three surviving
 mutants are the ones analysed in ``runs/bench-01-mutants.rst``.
+
+Rebuilt from a clean checkout
+-----------------------------
+
+``make signoff SIGNOFF_CORES=4`` on a fresh clone of commit 802b10e rebuilt
+synthesis and every layout stage to GDS, ran the whole sign-off and then the
+nine own checks, in 91 minutes::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS serpens_csi: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    9 passed, 0 failed
+    sign-off:   SIGNOFF PASS serpens_csi: 28 passed; ...
+    own checks: 9 passed, 0 failed
+
+Its figures equal whole3's (setup +22.8 ps, hold +5.0 ps, 116,783 placed
+cells, 114.7 mW, 0.69% drop), so the layout rebuilds exactly from committed
+files. ``lock`` is not applicable in a clone outside the project's folder,
+which holds no locked copy to compare with.
+

@@ -14,7 +14,9 @@ complex MAC lanes.
 **Status: SIGNOFF PASS.** One complete run of the sign-off command on the
 routed layout of commit bdfe617 gave `SIGNOFF PASS` (28 checks passed, the
 rest not applicable), with nothing pending, and every own check passes on the
-same layout. The RTL is proposed for freeze (below).
+same layout. `make signoff` on a fresh clone of commit 802b10e rebuilt it
+from the netlist up with identical figures and gave the same verdict, with 9
+own checks passed (91 minutes). The RTL is proposed for freeze (below).
 
 ## Targets and results
 
