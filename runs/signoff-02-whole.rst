@@ -137,6 +137,7 @@ nine own checks, in 91 minutes::
 
 Its figures equal whole3's (setup +22.8 ps, hold +5.0 ps, 116,783 placed
 cells, 114.7 mW, 0.69% drop), so the layout rebuilds exactly from committed
-files. ``lock`` is not applicable in a clone outside the project's folder,
-which holds no locked copy to compare with.
+files. ``lock`` was not applicable there, because the clone stood where the
+locked originals could not be found; it passes in the project's own place
+(whole3).
 
