@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 80,000 placed standard cells; this is the ceiling.
+# Planned at about 80,000 placed standard cells; at four
+# lanes synthesis gives about 104,000. This is the ceiling.
 cells = 160000
 
 [limits]
@@ -98,3 +99,9 @@ load_ff = 5.0
 figure = "report_cycle_margin"
 value = "12000 + 8000 * min(1, 8 - bench_lanes) - bench_report_cycles"
 min = 0
+
+# Outline fixed at RTL freeze: 302.832 x 201.960 um, 1.5:1 with the long side
+# south, 62% utilization of the core after the scan swap.
+[[goal]]
+figure = "die_area_um2"
+max = 61160
