@@ -319,11 +319,44 @@ FINAL_DB = $(FINAL_DIR)/$(DESIGN).odb
 FINAL_GDS = $(FINAL_DIR)/$(DESIGN).gds
 
 $(FINAL_DIR)/inputs.sha: $(FILL_DB) FORCE
-	$(call stamp,$(FILL_DB) $(CORNER_SCRIPTS) flow/final.tcl,$(TREE_SETTINGS))
+	$(call stamp,$(FILL_DB) $(CORNER_SCRIPTS) flow/final.tcl flow/extract.tcl,$(TREE_SETTINGS) OPENROAD)
 
-$(FINAL_DB): $(FINAL_DIR)/inputs.sha
+# OpenSTA passes no clock through the ICG's conditional falling arc where ENA or SE is constant, and
+# would leave the registers behind such a gate untimed. Its own reports read a copy of the flop
+# libraries without that condition.
+STA_LIB_DIR = $(FLOW_DIR)/liberty
+sta_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(STA_LIB_DIR)/$(notdir $(lib)),$(lib)))
+SLOW_STA_LIBS = $(call sta_libs,$(SLOW_LIBS))
+FAST_STA_LIBS = $(call sta_libs,$(FAST_LIBS))
+
+$(STA_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	awk '/timing \(\) \{/ { fall = 0 } /timing_type : combinational_fall;/ { fall = 1 } \
+		fall && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ { next } { print }' $< > $@
+
+# The router's own extraction and timer read hold about 4 ps better than sign-off, so the final
+# parasitics and reports come from OpenROAD, which sign-off runs, on the final DEF. The four
+# reports run side by side on two threads each.
+FINAL_REPORT_RUNS = func:slow func:fast shift:slow shift:fast
+
+$(FINAL_DB): $(FINAL_DIR)/inputs.sha | $(filter $(STA_LIB_DIR)/%,$(SLOW_STA_LIBS) $(FAST_STA_LIBS))
 	STAGE_DIR=$(@D) PREV_DB=$(FILL_DB) $(PNR_RUN) flow/final.tcl 2>&1 | tee $(@D)/log.txt
-	$(call corner_reports,$(@D)/$(DESIGN).spef)
+	FINAL_DEF=$(@D)/$(DESIGN).def FINAL_SPEF=$(@D)/$(DESIGN).spef \
+		$(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/extract.tcl > $(@D)/extract.log 2>&1 \
+		|| { tail -n 20 $(@D)/extract.log; exit 1; }
+	@pids=""; for run in $(FINAL_REPORT_RUNS); do \
+		mode=$${run%:*}; corner=$${run#*:}; \
+		if [ $$mode = func ]; then sdc=$(FUNC_SDC); else sdc=$(SHIFT_SDC); fi; \
+		if [ $$corner = slow ]; then libs='$(SLOW_STA_LIBS)'; else libs='$(FAST_STA_LIBS)'; fi; \
+		STAGE_DEF=$(@D)/$(DESIGN).def MODE_SDC=$$sdc CORNER=$$corner CORNER_LIBS="$$libs" \
+			PARASITICS=$(@D)/$(DESIGN).spef REPORT=$(@D)/timing_$${mode}_$$corner.txt PATHS=$(@D)/paths_$${mode}_$$corner.txt \
+			$(OPENROAD) -no_init -no_splash -threads 2 -exit flow/report.tcl > $(@D)/report_$${mode}_$$corner.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status != 0 ]; then tail -n 5 $(@D)/report_*.log; exit 1; fi
+	@cat $(@D)/timing_func_slow.txt $(@D)/timing_func_fast.txt
+	@grep -h '^hold' $(@D)/timing_shift_slow.txt $(@D)/timing_shift_fast.txt
 
 $(FINAL_DIR)/gds.sha: $(FINAL_DB) FORCE
 	$(call stamp,$(FINAL_DIR)/$(DESIGN).def flow/gds.py $(TECH_LYT) $(SC_GDS),PYTHON_EXE)

@@ -1,5 +1,13 @@
 # Clock and slack report of a stage in one mode at one corner, in a session of its own as sign-off times it
-read_db $::env(STAGE_DB)
+if {[info exists ::env(STAGE_DEF)]} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  read_def $::env(STAGE_DEF)
+} else {
+  read_db $::env(STAGE_DB)
+}
 foreach lib $::env(CORNER_LIBS) {
   read_liberty $lib
 }
@@ -19,7 +27,12 @@ switch -glob -- $::env(PARASITICS) {
 }
 
 proc mid_arrival {pin} {
-  expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e20 || abs($early) > 1e20} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  expr {($late + $early) / 2}
 }
 
 proc stats {values} {
@@ -30,11 +43,15 @@ proc stats {values} {
 
 # Registers on port paths, as sign-off picks them
 set port_pins {}
+set sequential {}
+foreach cell [all_registers -cells] {
+  dict set sequential [get_full_name $cell] 1
+}
 set inputs [lmap port [all_inputs -no_clocks] { get_full_name $port }]
 foreach end [find_timing_paths -from [get_ports $inputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
   set pin [get_property $end endpoint]
   set cell [get_cells -of_objects $pin]
-  if {[llength $cell] && [get_property $cell is_sequential]} {
+  if {[llength $cell] && [dict exists $sequential [get_full_name $cell]]} {
     dict set port_pins [get_full_name $cell] 1
   }
 }
