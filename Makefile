@@ -37,6 +37,7 @@ export CHANNEL_TRACK_USE CHANNEL_MIN SOUTH_STRIP_MIN MACRO_HALO NORTH_MACRO_ORDE
 export ESTIMATOR_ORDER UCI_ENCODER_ORDER PIN_LAYER_SOUTH PIN_LAYER_WEST SOUTH_PIN_PITCH
 export RAIL_WIDTH M5_STRAP_WIDTH M5_STRAP_PITCH MACRO_M5_STRAP_PITCH MESH_WIDTH MESH_PITCH
 export SCAN_CHAINS SCAN_ASYNC_INPUTS SCAN_OUT_BUFFER SCAN_EN_BUFFER SCAN_EN_FANOUT PLACE_DENSITY
+export SPARE_PITCH SPARE_MIN_ROW_SHARE SPARE_CELLS SPARE_TIE_CELL SPARE_TIE_FANOUT
 
 # A stage reruns only when the content of its inputs or the values of its settings change:
 # the stamp is rewritten, and so dated anew, only when its hashes differ.
@@ -131,10 +132,12 @@ $(STITCH_DB): $(STITCH_DIR)/inputs.sha
 DETAIL_DIR = $(FLOW_DIR)/7_detail_place
 DETAIL_DB = $(DETAIL_DIR)/$(DESIGN).odb
 PLACED_DEF = $(DETAIL_DIR)/$(DESIGN).def
-DETAIL_SETTINGS = $(LIB_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+DETAIL_SETTINGS = $(LIB_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_HALO \
+	SPARE_PITCH SPARE_MIN_ROW_SHARE SPARE_CELLS SPARE_TIE_CELL SPARE_TIE_FANOUT
 
 $(DETAIL_DIR)/inputs.sha: $(STITCH_DB) FORCE
-	$(call stamp,$(STITCH_DB) $(FUNC_SDC) flow/load.tcl flow/save.tcl flow/timing.tcl flow/detail_place.tcl,$(DETAIL_SETTINGS))
+	$(call stamp,$(STITCH_DB) $(FUNC_SDC) flow/load.tcl flow/save.tcl flow/timing.tcl flow/detail_place.tcl \
+		flow/spares.tcl,$(DETAIL_SETTINGS))
 
 $(DETAIL_DB): $(DETAIL_DIR)/inputs.sha
 	STAGE_DIR=$(@D) PREV_DB=$(STITCH_DB) $(PNR_RUN) flow/detail_place.tcl 2>&1 | tee $(@D)/log.txt

@@ -64,6 +64,17 @@ SCAN_EN_FANOUT = 24
 # Placement
 PLACE_DENSITY = 0.70
 
+# Spare cells for metal-only fixes: one cluster in each square of about SPARE_PITCH um that is at
+# least SPARE_MIN_ROW_SHARE rows, as MASTER*COUNT. The library has no two-input multiplexer, so AO22
+# with an inverter stands for one. No spare flops: one with its clock tied is an unclocked endpoint.
+SPARE_PITCH = 50
+SPARE_MIN_ROW_SHARE = 0.15
+SPARE_CELLS = NAND2x1_ASAP7_75t_L*8 NOR2x1_ASAP7_75t_L*8 NAND2x2_ASAP7_75t_L*2 NOR2x2_ASAP7_75t_L*2 \
+	INVx2_ASAP7_75t_L*8 INVx4_ASAP7_75t_L*2 BUFx2_ASAP7_75t_L*6 BUFx4_ASAP7_75t_L*2 BUFx8_ASAP7_75t_L*1 \
+	AOI21x1_ASAP7_75t_L*4 OAI21x1_ASAP7_75t_L*4 AOI22x1_ASAP7_75t_L*2 OAI22x1_ASAP7_75t_L*2 AO22x1_ASAP7_75t_L*3
+SPARE_TIE_CELL = TIELOx1_ASAP7_75t_L
+SPARE_TIE_FANOUT = 8
+
 # Clock tree, estimated on M5 and with trunks from M4 up
 CLOCK_WIRE_LAYER = M5
 CLOCK_MIN_LAYER = M4

@@ -8,6 +8,7 @@ repair_timing -setup
 
 detailed_placement
 improve_placement
+source flow/spares.tcl
 check_placement -verbose
 
 # Reports at the slow corner, ideal clocks

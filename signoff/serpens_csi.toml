@@ -61,3 +61,8 @@ scheme = "other"
 from = ["u_apb.*"]
 to = ["scan_out"]
 reason = "the last flop of the APB-domain scan chain, whichever APB register the stitch puts there, drives its scan output, which carries data only while the chain shifts in scan mode"
+
+[[allow]]
+what = "constant_output"
+names = ["spare_*"]
+reason = "spare cells for metal-only fixes, with every input tied low through a tie cell until an ECO connects them"
