@@ -99,7 +99,7 @@ foreach net [sta::find_all_clk_nets] {
     foreach clock [get_property $pin clocks] {
       set name [get_name $clock]
       if {![dict exists $worst_slew $name] || $slew > [lindex [dict get $worst_slew $name] 0]} {
-        dict set worst_slew $name [list $slew [get_full_name $pin]]
+        dict set worst_slew $name [list $slew "[get_full_name $pin] on net [get_full_name $net]"]
       }
     }
   }

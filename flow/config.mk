@@ -85,16 +85,17 @@ SRAM_CLOCK_LEAD = 50
 
 # Repairs after the tree, slow corner for setup and fast for hold
 SETUP_MARGIN = 0
-HOLD_MARGIN = 10
+HOLD_MARGIN = 18
 
 # Routing and fill
 ROUTER_CPUS = 0-7
 FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 # Clock checks of the final layout: flop skew of clk, clock-path slew at the typical corner,
-# and port registers within a share of the period or a fixed time of the flop mean (ps)
+# and port registers within a share of the period or a fixed time of the flop mean (ps). The
+# slew bound is sign-off's 60 ps at the registers less 10 ps, and holds at every pin of the tree.
 CLOCK_SKEW_LIMIT = 60
-CLOCK_SLEW_LIMIT = 60
+CLOCK_SLEW_LIMIT = 50
 PORT_OFFSET_PCT = 5
 PORT_OFFSET_LIMIT = 30
 

@@ -161,6 +161,25 @@ foreach inst $srams {
   $clock_pin disconnect
   $clock_pin connect $tap
   prune $old
+
+  # The tap's buffer can lie 100 um or more from the SRAMs, and one wire over all of it gave a clock
+  # slew of 57 ps at the typical corner. The gate goes halfway, so that it repeats the wire.
+  set tap_driver [driver_of $tap]
+  if {$tap_driver ne "NULL"} {
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+    lassign [$tap_driver getAvgXY] found x y
+    $gate setLocation [expr {($x + $sum_x / $loads) / 2}] [expr {($y + $sum_y / $loads) / 2}]
+    $gate setPlacementStatus PLACED
+  }
   foreach iterm $below {
     dict set moved [$iterm getInst] "gate [$gate getName] moved up past [expr {$levels + 1}] tree buffers"
   }
