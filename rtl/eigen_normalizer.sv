@@ -77,28 +77,15 @@ module eigen_normalizer (
   // keeps one guard bit. The bits below the guard only decide the rounding of negative values.
   logic [16:0] window    [16];
   logic [16:0] rounded   [16];
+  logic [50:0] extended  [16];
   logic [15:0] sticky;
   logic [15:0] increment;
 
-  function automatic logic source_bit(input logic [34:0] value, input int position);
-    logic picked;
-    if (position < 0) begin
-      picked = 1'b0;
-    end else if (position > 34) begin
-      picked = value[34];
-    end else begin
-      picked = value[position];
-    end
-    return picked;
-  endfunction
-
   always_comb begin
     for (int i = 0; i < 16; i++) begin
+      extended[i] = {{2{word[i][34]}}, word[i], 14'd0};
       for (int j = 0; j < 17; j++) begin
-        window[i][j] = 1'b0;
-        for (int k = 0; k < 35; k++) begin
-          window[i][j] = window[i][j] | (select[k] & source_bit(word[i], k - 14 + j));
-        end
+        window[i][j] = |(select & extended[i][j +: 35]);
       end
       sticky[i] = |(word[i][19:0] & above[34:15]);
       increment[i] = ~(word[i][34] & ~sticky[i]);
