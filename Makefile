@@ -191,11 +191,28 @@ FORCE:
 
 # Project checks and sign-off runs
 SIGNOFF_DIR = build/signoff-runs
-# Coverage joined at the RTL freeze
-FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-signoff-function:
-	signoff run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_DIR)/function
+# Function checks in three runs, which CI starts side by side (make -j 3 signoff-function does the same).
+# They read only the sources, so the layout folder is pointed at one that holds no layout: a run never
+# reads a layout that the flow is writing at the time.
+FUNCTION_LAYOUT = -D flow=$(SIGNOFF_DIR)/function-no-layout
+BENCH_CORES ?= 2
+MUTANT_CORES ?= 4
+COVERAGE_CORES ?= 2
+
+signoff-function: signoff-function-bench signoff-function-mutants signoff-function-coverage
+
+signoff-function-bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j $(BENCH_CORES) $(FUNCTION_LAYOUT) \
+		--out $(SIGNOFF_DIR)/function-bench
+
+signoff-function-mutants:
+	signoff run signoff/$(DESIGN).toml --only mutants -j $(MUTANT_CORES) $(FUNCTION_LAYOUT) \
+		--out $(SIGNOFF_DIR)/function-mutants
+
+signoff-function-coverage:
+	signoff run signoff/$(DESIGN).toml --only coverage -j $(COVERAGE_CORES) $(FUNCTION_LAYOUT) \
+		--out $(SIGNOFF_DIR)/function-coverage
 
 signoff-early: early
 
@@ -211,11 +228,12 @@ check-accumulator-loops: $(NETLIST)
 check-vt: $(DETAIL_DB)
 	python3 scripts/vt_share.py $(PLACED_DEF)
 
-# the landing checks, in the order scripts/checks.py lists them
+# the landing checks, side by side in the lanes of scripts/checks.py
 ci:
 	python3 scripts/checks.py
 
-.PHONY: signoff-function signoff-early check-iteration-latency check-reset-xcheck check-accumulator-loops \
+.PHONY: signoff-function signoff-function-bench signoff-function-mutants signoff-function-coverage \
+	signoff-early check-iteration-latency check-reset-xcheck check-accumulator-loops \
 	check-vt check-route ci signoff
 
 # Whole sign-off: every stage to GDS, the command on all of it, then the project's own checks.
