@@ -13,7 +13,7 @@ PNR_THREADS ?= 4
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit
 PNR_EXE ?= $(shell command -v $(PNR))
 # The router's tree builder spends skew on timing unless a limit bounds it.
-PNR_CTS_OPTIONS = -max_skew $(CTS_MAX_SKEW)
+PNR_CTS_OPTIONS = -max_skew $(CTS_MAX_SKEW) -distance_between_buffers $(CTS_BUFFER_DISTANCE)
 
 # design
 # LANES overrides the package default of SERPENS_LANES when it is given.
