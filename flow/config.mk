@@ -81,6 +81,9 @@ CLOCK_MIN_LAYER = M4
 CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
 CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 CTS_MAX_SKEW = 30
+# Longest wire between two cells of the tree (um). Without it one 125 um wire inside a gated
+# branch read 52.9 ps of slew at TT.
+CTS_BUFFER_DISTANCE = 60
 SRAM_CLOCK_LEAD = 50
 
 # Repairs after the tree, slow corner for setup and fast for hold
