@@ -249,6 +249,13 @@ signoff: final gds routed-picture
 	@tail -n 1 $(SIGNOFF_DIR)/whole.log | grep -q '^SIGNOFF PASS'
 	@tail -n 1 $(SIGNOFF_DIR)/own.log | grep -q ' 0 failed$$'
 
+# Release: the same run under the release bars, which leave nothing open, with its figures recorded
+# in runs/signoff.csv. The views are built before the sign-off run, which compares them with views/.
+release:
+	$(MAKE) signoff SIGNOFF_ARGS="--release --record"
+
+.PHONY: release
+
 # Both corners from the tree on: slow for setup, fast for hold. The SRAMs have one view, read in both.
 FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
 SHIFT_SDC ?= constraints/shift.sdc
@@ -450,3 +457,6 @@ check-equiv-self-test: $(FINAL_DB)
 	EQUIV_NETLIST=$(FINAL_DIR)/$(DESIGN).v bash tools/own_equiv.sh --self-test
 
 .PHONY: check-scan-shift check-equiv check-equiv-self-test
+
+# Views for chip integration
+include flow/views.mk

@@ -62,6 +62,16 @@ from = ["u_apb.*"]
 to = ["scan_out"]
 reason = "the last flop of the APB-domain scan chain, whichever APB register the stitch puts there, drives its scan output, which carries data only while the chain shifts in scan mode"
 
+# Views for chip integration, built by make views and committed by make views-update
+
+[[rebuilt]]
+committed = "views/serpens_csi.lef"
+built = "$flow/views/serpens_csi.lef"
+
+[[rebuilt]]
+committed = "views/serpens_csi_*.lib"
+built = "$flow/views/serpens_csi_*.lib"
+
 [[allow]]
 what = "constant_output"
 names = ["spare_*"]
