@@ -460,3 +460,4 @@ check-equiv-self-test: $(FINAL_DB)
 
 # Views for chip integration
 include flow/views.mk
+include flow/pictures.mk
