@@ -18,3 +18,7 @@ flow-09,2026-12-24,21000a2,final,14.4,0,9.2,0,0,37797,126779,"packed-array RTL (
 flow-10,2026-12-24,bdfe617,final,17.3,0,8.8,0,0,37697,125156,"Dr tree sized by LANES (104240 cells, 17705 registers); built with FLOW_DIR=build/flow3; clk skew 22.4 ps at slow, 21.2 typical, 22.5 fast; clock-path slew 56.9 ps at typical; accumulator +42.4; 61.84% after the swap, 62.84% placed; SLVT 9.3%; sign-off whole3: setup +22.8, hold +5.0, SIGNOFF PASS"
 ci-01,2026-12-24,689389c,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME: 13 passed, 0 failed in 76 min 41 s; function checks with coverage 3624 s, flow to GDS and route check 283 s, equiv 53 s, scan shift 6 s, clocks 19 s"
 signoff-03,2026-12-24,802b10e,make signoff,22.8,0,5.0,0,0,,116783,"make signoff on a clean clone: synthesis to GDS, SIGNOFF PASS (28 passed, record 18 of 18), own checks 9 passed, 0 failed; 91 min 29 s; figures equal to whole3"
+flow-11,2026-12-24,4c158fa,final,21.0,0,9.5,0,0,,,"HOLD_MARGIN 16, 24 spare-cell clusters (1656 cells), moved clock gates halfway to their tap; final SPEF and reports from OpenROAD; built uncommitted in build/flow4; worst hold at u_ingress.banks[0]/we_in; clock-path slew 47.9 ps at TT; 63.09% placed"
+flow-12,2026-12-24,4c158fa,final,30.3,0,12.5,0,0,38351,,"HOLD_MARGIN 18, otherwise flow-11; built in build/flow4"
+flow-13,2026-12-24,5931a3f,final,26.9,0,13.5,0,0,38225,,"normalizer window from a sign-extended word (104084 cells); clock-path slew 52.9 ps at TT inside the quantizer's gated branch, check-clocks fails at 50; built in build/flow5"
+flow-14,2026-12-24,ce44b1c,final,36.8,0,13.6,0,0,,124940,"tree wires at most 60 um; clock-path slew 45.3 ps TT, 51.7 SS, 42.4 FF; clk insertion 256.4 ps mean at TT, skew 18.3; 10854 hold buffers; 61.84% after the swap, 63.18% placed; SLVT 10.5%; built in build/flow5"
