@@ -219,6 +219,9 @@ signoff-early: early
 check-iteration-latency:
 	bash tools/own_iteration_latency.sh
 
+check-cfg-copy:
+	bash tools/own_cfg_copy.sh
+
 check-reset-xcheck:
 	bash tools/own_reset_xcheck.sh
 
@@ -233,7 +236,7 @@ ci:
 	python3 scripts/checks.py
 
 .PHONY: signoff-function signoff-function-bench signoff-function-mutants signoff-function-coverage \
-	signoff-early check-iteration-latency check-reset-xcheck check-accumulator-loops \
+	signoff-early check-iteration-latency check-cfg-copy check-reset-xcheck check-accumulator-loops \
 	check-vt check-route ci signoff
 
 # Whole sign-off: every stage to GDS, the command on all of it, then the project's own checks.

@@ -67,7 +67,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_min",
-      "+test=reset_offsets"
+      "+test=reset_offsets",
+      "+test=cfg_copy"
     ]
   },
   "spec": "doc/specification.rst",

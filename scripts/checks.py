@@ -17,6 +17,7 @@ CHECKS = [
     ("function-coverage", "make signoff-function-coverage", 90),
     ("flow", "make place", 90),
     ("iteration-latency", "make check-iteration-latency", 20),
+    ("cfg-copy", "make check-cfg-copy", 10),
     ("reset-xcheck", "make check-reset-xcheck", 20),
     ("early", "make signoff-early", 30),
     ("floorplan", "make check-floorplan", 5),
@@ -36,7 +37,7 @@ LANES = [
     ["flow", "early", "floorplan", "route", "clocks", "views", "scan-shift", "equiv", "vt-share", "accumulator-loops"],
     ["function-coverage"],
     ["function-mutants"],
-    ["model", "function-bench", "iteration-latency", "reset-xcheck"],
+    ["model", "function-bench", "iteration-latency", "cfg-copy", "reset-xcheck"],
 ]
 
 # checks that read what another lane builds
@@ -45,7 +46,7 @@ NEEDS = {"reset-xcheck": ["flow"]}
 GROUPS = {"function": ["function-bench", "function-mutants", "function-coverage"]}
 
 # The project's own checks that follow a whole sign-off run, on the layout that it judged
-OWN = ["iteration-latency", "reset-xcheck", "floorplan", "route", "clocks", "views", "scan-shift", "equiv", "vt-share", "accumulator-loops"]
+OWN = ["iteration-latency", "cfg-copy", "reset-xcheck", "floorplan", "route", "clocks", "views", "scan-shift", "equiv", "vt-share", "accumulator-loops"]
 
 print_lock = threading.Lock()
 running = set()

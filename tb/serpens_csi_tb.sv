@@ -1705,6 +1705,226 @@ module serpens_csi_tb;
     end
   endtask
 
+  // CFG copy into the core, seen at the ports
+  // A core that copied a wrong, mixed or stale CFG sends a report of another
+  // length or content than the reference, so every report here is armed with
+  // the case whose CFG was written last before ENABLE.
+  task automatic copy_write(logic [31:0] word, bit taken);
+    if (taken) reg_write(ADDR_CFG, word);
+    else reg_write_refused(ADDR_CFG, word);
+  endtask
+
+  // CFG writes, ENABLE changes and both resets around the copy into the core
+  task automatic run_cfg_copy();
+    int          ids [$];
+    int          trio [3];
+    int          full;
+    int          x, y;
+    int          first_report;
+    int          copied;
+    int          skipped;
+    bit          slverr;
+    logic [31:0] status;
+    logic [31:0] unused;
+    short_cases(ids);
+    pick_distinct(ids, trio[0], trio[1], trio[2]);
+    full = find_case("full_a");
+    if (trio[0] < 0 || full < 0 || case_cfg[full] != CFG_RESET) begin
+      fail("cfg_copy needs three short configurations and full_a at the reset CFG");
+      return;
+    end
+    first_report = reports_done;
+    copied = 0;
+    skipped = 0;
+    core_idle(2);
+
+    // reset values, and a report under them
+    reg_expect(ADDR_CFG, CFG_RESET);
+    est_push(full);
+    expect_report(full);
+    reg_write(ADDR_CTRL, 32'h1);
+    wait_started(200);
+    await_done(full);
+
+    // The write before ENABLE is copied whole at every gap, and a write
+    // right behind ENABLE is refused. The last rounds put an illegal write
+    // between the two.
+    for (int round = 0; round < 16; round++) begin
+      x = trio[round % 3];
+      y = trio[(round + 1) % 3];
+      est_push(x);
+      copy_write(case_cfg[y], 1'b1);
+      copy_write(case_cfg[x], 1'b1);
+      if (round < 12) apb_idle(round % 4);
+      else copy_write(ILLEGAL_CFG[round - 3], 1'b0);
+      expect_report(x);
+      reg_write(ADDR_CTRL, 32'h1);
+      apb_idle(round % 3);
+      copy_write(case_cfg[y], 1'b0);
+      copy_write(ILLEGAL_CFG[round], 1'b0);
+      wait_started(200);
+      reg_expect(ADDR_CFG, case_cfg[x] & CFG_FIELDS);
+      await_done(x);
+    end
+
+    // ENABLE cleared after a report, CFG written right behind it
+    for (int gap = 0; gap < 3; gap++) begin
+      x = trio[gap];
+      y = trio[(gap + 2) % 3];
+      est_push(x);
+      est_push(y);
+      copy_write(case_cfg[x], 1'b1);
+      expect_report(x);
+      reg_write(ADDR_CTRL, 32'h1);
+      take_done(x);
+      copy_write(case_cfg[y], 1'b0);
+      reg_expect(ADDR_CFG, case_cfg[x] & CFG_FIELDS);
+      reg_write(ADDR_CTRL, 32'h0);
+      apb_idle(gap);
+      copy_write(case_cfg[y], 1'b1);
+      expect_report(y);
+      reg_write(ADDR_CTRL, 32'h1);
+      wait_started(200);
+      await_done(y);
+    end
+
+    // ENABLE set and cleared at once: BUSY already refuses the next CFG
+    // write, and toggling ENABLE during the report starts nothing more
+    x = trio[0];
+    est_push(x);
+    est_push(x);
+    copy_write(case_cfg[x], 1'b1);
+    expect_report(x);
+    reg_write(ADDR_CTRL, 32'h1);
+    reg_write(ADDR_CTRL, 32'h0);
+    copy_write(case_cfg[trio[1]], 1'b0);
+    reg_write(ADDR_CTRL, 32'h1);
+    copy_write(case_cfg[trio[2]], 1'b0);
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_write(ADDR_CTRL, 32'h1);
+    take_done(x);
+    apb_idle(30);
+    reg_expect(ADDR_STATUS, 32'h0);
+    copy_write(case_cfg[trio[1]], 1'b0);
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_expect(ADDR_CFG, case_cfg[x] & CFG_FIELDS);
+    expect_report(x);
+    reg_write(ADDR_CTRL, 32'h1);
+    wait_started(200);
+    await_done(x);
+
+    // CFG polled while BUSY falls, ENABLE set right behind the write taken
+    x = trio[1];
+    y = trio[2];
+    est_push(x);
+    est_push(y);
+    copy_write(case_cfg[x], 1'b1);
+    expect_report(x);
+    reg_write(ADDR_CTRL, 32'h1);
+    reg_write(ADDR_CTRL, 32'h0);
+    wait_output(case_sub[x], 3 * report_estimate(x));
+    slverr = 1'b1;
+    for (int i = 0; i < 400 && slverr; i++) reg_write_result(ADDR_CFG, case_cfg[y], slverr);
+    if (slverr) fail("CFG write never taken after the report");
+    if (cur_case >= 0) fail("CFG write taken before the last report word");
+    expect_report(y);
+    reg_write(ADDR_CTRL, 32'h1);
+    wait_irq(2000, {"DONE of ", case_name[x]});
+    @(negedge apb_clk);
+    reg_expect(ADDR_INT_STATUS, case_status[x]);
+    reg_write(ADDR_INT_STATUS, ALL_EVENTS);
+    reports_since_apb_reset++;
+    apb_idle(2);
+    wait_started(200);
+    reg_expect(ADDR_CFG, case_cfg[y] & CFG_FIELDS);
+    await_done(y);
+
+    // APB reset input falling from 3.5 cycles before the ENABLE write lands
+    // to 1.5 cycles after it, in quarter cycles. The core either sends the
+    // whole report of the written CFG or starts none, and CFG returns to the
+    // reset value either way.
+    x = trio[0];
+    for (int step = -14; step <= 6; step++) begin
+      if (est_stream.size() == 0) est_push(x);
+      copy_write(case_cfg[x], 1'b1);
+      expect_report(x, 1'b1);
+      @(negedge apb_clk);
+      fork
+        begin
+          bit refused;
+          bit aborted;
+          apb_idle(4);
+          apb_access(1'b1, ADDR_CTRL, 32'h1, unused, refused, aborted);
+          if (!aborted && refused) fail("ENABLE write refused");
+        end
+        begin
+          #((6.5625 + real'(step) / 4.0) * apb_period);
+          apb_rst_n = 1'b0;
+          reports_since_apb_reset = 0;
+          repeat (4) @(posedge apb_clk);
+          #(apb_offset($urandom_range(7)));
+          apb_rst_n = 1'b1;
+        end
+      join
+      apb_idle(8);
+
+      // est_ready rises a few core cycles after a copy, well inside the
+      // eight APB cycles above. A report that starts later is caught by the
+      // core-side monitor, which no longer expects one.
+      if (!report_started && reports_done < done_target) begin
+        note($sformatf("APB reset %0.2f cycles from the ENABLE write: no report", real'(step) / 4.0));
+        drop_expectation();
+        skipped++;
+      end
+      else begin
+        note($sformatf("APB reset %0.2f cycles from the ENABLE write: report", real'(step) / 4.0));
+        wait_reports(done_target, 3 * report_estimate(x));
+        copied++;
+      end
+      reg_expect(ADDR_CFG, CFG_RESET);
+      reg_expect(ADDR_CTRL, 32'h0);
+      apb_idle(10);
+      reg_read(ADDR_INT_STATUS, status);
+      if ((status & DONE) != 0) reports_since_apb_reset++;
+      reg_write(ADDR_INT_STATUS, ALL_EVENTS);
+    end
+    est_flush();
+    reg_write(ADDR_INT_ENABLE, ALL_EVENTS);
+
+    // core reset input falling from four core cycles before the ENABLE
+    // write lands to four after it, in half cycles. Whatever the core began
+    // is dropped, and the next ENABLE sends the written CFG's report whole.
+    x = trio[1];
+    for (int step = -8; step <= 8; step++) begin
+      est_push(x);
+      est_push(x);
+      copy_write(case_cfg[x], 1'b1);
+      expect_report(x);
+      @(negedge apb_clk);
+      fork
+        reg_write(ADDR_CTRL, 32'h1);
+        begin
+          #(2.5 * apb_period + (real'(step) / 2.0 + 0.0625) * clk_period);
+          rst_n = 1'b0;
+          repeat (8) @(posedge clk);
+          #(core_offset($urandom_range(7)));
+          rst_n = 1'b1;
+        end
+      join
+      note($sformatf("core reset %0.1f core cycles from the ENABLE write", real'(step) / 2.0));
+      recover_core_reset(32'h0, 32'h0, case_cfg[x]);
+      reg_write(ADDR_CTRL, 32'h0);
+      expect_report(x);
+      reg_write(ADDR_CTRL, 32'h1);
+      wait_started(200);
+      await_done(x);
+      est_flush();
+    end
+
+    note($sformatf("%0d reports checked; around the APB reset %0d sent and %0d not started",
+                   reports_done - first_report, copied, skipped));
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
@@ -1752,6 +1972,7 @@ module serpens_csi_tb;
       "reset_apb":      run_reset_apb();
       "reset_min":      run_reset_min();
       "reset_offsets":  run_reset_offsets();
+      "cfg_copy":       run_cfg_copy();
       default:          fail({"unknown test ", test_name});
     endcase
 
