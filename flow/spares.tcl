@@ -153,7 +153,8 @@ for {set column 0} {$column < $columns} {incr column} {
   }
 }
 
-# Each cluster's gates, their inputs tied low in groups of at most SPARE_TIE_FANOUT pins
+# Each cluster's gates, their inputs tied low in groups of at most SPARE_TIE_FANOUT pins. A tie net must
+# not share its cell's name: netlist readers and the SPEF's name map then mistake one for the other.
 set spare_count 0
 set spare_area 0
 foreach cluster $clusters {
@@ -172,7 +173,7 @@ foreach cluster $clusters {
       }]
       if {$tie_load + [llength $inputs] > $tie_fanout} {
         set tie [odb::dbInst_create $block $tie_master "${prefix}_tie_$tie_index"]
-        set tie_net [odb::dbNet_create $block "${prefix}_tie_$tie_index"]
+        set tie_net [odb::dbNet_create $block "${prefix}_low_$tie_index"]
         foreach mterm [$tie_master getMTerms] {
           if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
             [$tie findITerm [$mterm getName]] connect $tie_net
