@@ -1,41 +1,391 @@
 Integration notes
 =================
 
-Serpens-CSI is a flat hard block. The chip sees its ports (:doc:`interface`),
-its LEF, its SS and FF Liberty models, its netlist and GDS, and the two pin
-order files for its south edge.
+Serpens-CSI is a flat hard block of 302.832 um by 201.960 um on ASAP7, with its
+stream pins on the south edge and every other pin on the west edge. The chip
+takes it as a LEF abstract, timing models at SS, TT and FF, the final netlist,
+its parasitics and the GDS. This document gives what the chip needs to place,
+route, clock, power and test it. The ports and registers are in
+:doc:`interface`, and the floorplan, clock tree and grid of the block itself in
+:doc:`physical_design`.
 
-Neighbours
-----------
+Figures name the run that made them. They come from run flow-14 (commit
+ce44b1c) and from the project's own checks on it. The closing layout, run
+flow-15 (commit cf9a63a), differs from it only in the names of the spare
+cells' tie nets, with the same final timing. The power, IR drop and DRC
+figures are from sign-off run whole3 on the layout of run flow-10 and say so.
 
-The channel estimator abuts the west half of the south edge and the UCI
-encoder the east half. Both interfaces are on ``clk`` with the budgets below,
-counted from the mean clock arrival at the block's port registers.
+Views
+-----
+
+``make views`` builds the views from the final layout into the ``views``
+folder of the flow, and ``make views-update`` copies the LEF and the three
+timing models into ``views/`` in the repository, where they are committed.
 
 .. list-table::
    :header-rows: 1
 
-   * - port
-     - direction
-     - budget inside the block
-   * - ``est_data``, ``est_valid``
-     - input
-     - arrives 296 ps after the clock
-   * - ``est_ready``
-     - output
-     - must leave 333 ps for the estimator
-   * - ``rpt_data``, ``rpt_valid``, ``rpt_last``
-     - output
-     - must leave 296 ps for the encoder
-   * - ``rpt_ready``
-     - input
-     - arrives 333 ps after the clock
-   * - APB and ``irq``
-     - both
-     - 5 ns of the 10 ns ``apb_clk`` period outside the block
+   * - file
+     - contents
+   * - ``serpens_csi.lef``
+     - abstract: size, pins, obstructions and supply pins (also in ``views/``)
+   * - ``serpens_csi_ss.lib``, ``serpens_csi_tt.lib``, ``serpens_csi_ff.lib``
+     - timing models of the functional mode, one a corner (also in ``views/``)
+   * - ``serpens_csi.v``
+     - final netlist, with the scan chains, clock tree and repair buffers
+   * - ``serpens_csi_ss.spef``, ``serpens_csi_tt.spef``, ``serpens_csi_ff.spef``
+     - parasitics of the routed block
+   * - ``serpens_csi_func.sdc``, ``serpens_csi_shift.sdc``
+     - the block's two modes, with the port budgets fixed to this layout's
+       registers
+   * - ``serpens_csi.gds``
+     - layout; the two SRAM masters are empty, since the kit ships no layout
+       for them
+   * - ``estimator.order``, ``uci_encoder.order``
+     - the south-edge pins of each neighbour, west to east
+   * - ``manifest.txt``
+     - size and SHA-256 checksum of each file, and the commit it was built from
 
-The pin order files list the south-edge pins from west to east as each
-neighbour's port list has them, and the block's pins follow them exactly.
+The LEF is a ``CLASS BLOCK`` of 302.832 by 201.96 um. Its signal pins are
+0.084 um by 0.024 um shapes on the die edge, it obstructs M1 to M7 over the
+whole block, and its ``VDD`` and ``VSS`` pins are the M8 and M9 straps of the
+block's mesh.
+
+Each timing model was written in a session of its own, with only that
+corner's cell libraries and parasitics loaded, and with the clock pins left
+undriven. Every arc counts from the ``clk`` or ``apb_clk`` pin and includes
+the block's own clock tree, so the chip times the block with the clock at its
+pin and adds no latency for the tree inside. Each clock-to-output arc comes in
+two groups: the one with an ``sdf_cond`` carries the early times, for hold, and
+the other the late times, for setup. The models cover the functional mode
+only. Scan shift at 100 MHz leaves more than 4 ns of setup slack at SS and FF,
+and it can be timed flat from the netlist, the parasitics and the shift-mode
+SDC.
+
+The kit's extraction rules hold one corner, so the three parasitics files carry
+the same RC. Chip-level flat timing reads the netlist, one of them and the SDC
+of the mode.
+
+Neighbours and pins
+-------------------
+
+The channel estimator abuts the west half of the south edge and the UCI
+encoder the east half. Their pins follow the order files exactly, on M5 at a
+pitch of 0.96 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - pitch
+     - span (um)
+   * - south, estimator: ``est_valid``, ``est_ready``, ``est_data[0]`` to ``[127]``
+     - M5
+     - 130
+     - 0.96 um
+     - x = 14.868 to 138.708
+   * - south, UCI encoder: ``rpt_valid``, ``rpt_ready``, ``rpt_last``, ``rpt_data[0]`` to ``[63]``
+     - M5
+     - 67
+     - 0.96 um
+     - x = 194.364 to 257.724
+   * - west: scan chains 0 to 7, then ``scan_mode``, ``scan_en``, ``rst_n``,
+       ``clk``, ``apb_clk``, ``apb_rst_n``, APB and ``irq``, then scan chains
+       8 to 15, south to north
+     - M4
+     - 120
+     - 1.614 um
+     - y = 4.967 to 196.993
+
+The chip routes no signal over the block. M1 to M7 are obstructed, and M8 and
+M9 carry only the block's supply mesh, which the chip's grid joins (see
+`Power`_).
+
+Clocks
+------
+
+``clk`` and ``apb_clk`` are asynchronous. Every path between them ends in a
+synchronizer or in a held bus that a synchronized enable qualifies, but one of
+these needs a bound on the delay from ``apb_clk`` to ``clk``. When a report
+starts, the core copies ``CFG`` on a ``clk`` edge, and ``CFG`` must be stable
+for a core cycle around that edge. The functional-mode constraints bound every
+path from ``apb_clk`` to ``clk`` to 739.82 ps (one core period), and that
+bound is what keeps the copy whole. The chip must keep this maximum delay when
+it times the block flat, and must run ``clk`` at its specified period. A run
+with a core period above about 3.5 ns, far outside the specification, showed
+a ``CFG`` write accepted during a report.
+
+The block's insertion delay runs from each clock pin to its registers.
+Balance the chip's tree by giving each clock pin the mean register arrival as
+its insertion delay, so that the block's registers and the neighbours'
+registers see the same edge together. This is for building the chip's tree
+only, since the timing models already count the block's insertion.
+
+.. list-table:: Clock arrival from the pin, ps (own checks on flow-14)
+   :header-rows: 1
+
+   * - clock, corner
+     - registers min / mean / max
+     - port registers mean
+     - SRAMs mean
+   * - ``clk``, SS
+     - 321.5 / 332.4 / 344.1
+     - 330.1
+     - 303.4
+   * - ``clk``, TT
+     - 248.0 / 256.4 / 266.3
+     - 254.2
+     - 230.7
+   * - ``clk``, FF
+     - 207.1 / 214.5 / 223.7
+     - 212.3
+     - 190.8
+   * - ``apb_clk``, SS
+     - 65.0 / 65.6 / 66.0
+     - 65.6
+     -
+   * - ``apb_clk``, TT
+     - 50.2 / 50.6 / 50.9
+     - 50.6
+     -
+   * - ``apb_clk``, FF
+     - 41.7 / 42.3 / 42.6
+     - 42.3
+     -
+
+These arrivals are timed by OpenROAD on the final parasitics, with the
+extraction that sign-off also uses. On the layout of flow-10 that extraction
+and timer read every figure within 1 ps of sign-off run whole3.
+
+The SRAMs are clocked 16 to 53 ps ahead of the registers, so that their 50 ps
+of hold costs few buffers. The lead is inside the block and in its timing
+models, and needs nothing from the chip.
+
+Port timing
+-----------
+
+The functional-mode budgets count from the mean clock arrival at the block's
+registers. If the chip balances its tree as above, an input budget is the
+time after the clock edge at which the neighbour's data reaches the pin, and
+an output budget is what the block leaves the neighbour of the 739.82 ps
+period. The columns at SS, TT and FF give the same limits counted from the
+edge at the ``clk`` pin, with the block's 22 ps of setup uncertainty in the
+output times.
+
+.. list-table:: Functional mode, ``clk`` ports, ps
+   :header-rows: 1
+
+   * - port
+     - budget
+     - at the pin, SS
+     - TT
+     - FF
+   * - ``est_data``, ``est_valid`` (in)
+     - arrive by 296 after the clock
+     - by 628.4
+     - by 552.4
+     - by 510.5
+   * - ``rpt_ready`` (in)
+     - arrive by 333 after the clock
+     - by 665.4
+     - by 589.4
+     - by 547.5
+   * - ``est_ready`` (out)
+     - leave 333 for the estimator
+     - valid by 717.2
+     - valid by 641.2
+     - valid by 599.3
+   * - ``rpt_data``, ``rpt_valid``, ``rpt_last`` (out)
+     - leave 296 for the encoder
+     - valid by 754.2
+     - valid by 678.2
+     - valid by 636.3
+
+Every input may change from the clock edge at the block's registers on (a
+minimum input delay of 0), and every output holds until then. The other ports
+have these budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - functional mode
+     - shift mode
+   * - APB inputs and outputs, ``irq``
+     - ``apb_clk``
+     - 5 ns of the 10 ns period outside the block
+     - 5 ns of 10 ns
+   * - ``rst_n``
+     - ``clk``
+     - 369.91 ps (half the period)
+     - 5 ns of 10 ns
+   * - ``apb_rst_n``
+     - ``apb_clk``
+     - 5 ns
+     - 5 ns of 10 ns
+   * - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk`` (functional), both clocks (shift)
+     - 369.91 ps (half the period)
+     - 5 ns of 10 ns
+
+The ports meet these with room (own checks on flow-14):
+
+.. list-table:: Worst port slack, functional mode, ps
+   :header-rows: 1
+
+   * - ports, check
+     - SS
+     - TT
+     - FF
+     - worst port
+   * - stream outputs, setup
+     - +163.7
+     - +233.1
+     - +268.2
+     - ``est_ready``
+   * - stream outputs, hold
+     - +102.6
+     - +65.1
+     - +46.3
+     - ``rpt_data``
+   * - stream inputs, setup
+     - +62.0
+     - +159.6
+     - +214.2
+     - ``est_valid``, at FF ``rpt_ready``
+   * - stream inputs, hold
+     - +58.8
+     - +40.8
+     - +25.5
+     - ``est_data``, ``rpt_ready``
+   * - APB inputs, hold
+     - +38.8
+     - +26.8
+     - +15.8
+     - ``apb_psel``, ``apb_pwdata``
+
+The worst setup path of the whole block at TT and FF starts at a stream input
+(+159.6 and +214.2 ps).
+
+Margins
+-------
+
+The block is timed with 22 ps of setup and 8 ps of hold uncertainty on every
+clock, cell and net delays derated by 5% either way, and the SRAMs' own delays
+by 10%. A block's hold has been read 4 to 6 ps worse in chip-level flat timing
+than in the block's own run, so the block must keep at least +10 ps of hold at
+FF. The final layout of flow-14 keeps +13.6 ps at FF in both modes, on a scan
+link inside the quantizer, and +16.5 ps at its tightest SRAM input (write data
+of ``u_ingress.banks[0]``). Its worst setup slack is +36.8 ps at SS. These are
+the flow's final reports, timed by OpenROAD on the extraction that sign-off
+uses, and :doc:`physical_design` gives every mode and corner.
+
+Power
+-----
+
+The block has one supply pair. Its supply pins are the M9 straps, 1.6 um wide
+and running the core height (y = 2.15 to 199.81 um): 28 VSS straps at
+x = 4.86 + 10.8 k um and 27 VDD straps at x = 10.26 + 10.8 k um. The M8
+straps (horizontal, the same widths and pitch, VSS from y = 4.86 um) are pins
+too. The chip's grid joins the block at these straps, and should reach every
+one of them, since the block's drop was computed with all 55 fed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - static IR drop, VDD
+     - 0.69% (4.85 mV at 0.70 V), at ``gen_cov_bank[2]``
+     - sign-off run whole3 (layout flow-10)
+   * - static IR drop, VSS
+     - 0.68% (4.75 mV)
+     - sign-off run whole3 (layout flow-10)
+
+The limit of 3% a rail covers the whole path from the chip's supply to the
+cells, so the block and the chip's grid share it. With the block's 0.69%, the
+chip's grid may drop at most 2.31% (16.2 mV at 0.70 V) up to the block's M9
+straps. The SRAM power used for the block's drop is 3 mW for each
+``fakeram_256x128`` and 4 mW for each ``fakeram7_64x256`` at full activity.
+
+.. list-table:: Power on the workload at TT, mW
+   :header-rows: 1
+
+   * - total
+     - SRAMs
+     - clock tree
+     - leakage
+     - run
+   * - 114.7
+     - 77.5
+     - 7.1
+     - 2.1
+     - sign-off run whole3 (layout flow-10)
+
+The workload runs ``clk`` at 0.74 ns and ``apb_clk`` at 10 ns for 36.7 us.
+Its activity comes from a simulation without cell delays, so glitch power is
+left out.
+
+Leakage was measured on the final layout of flow-14 at all three corners,
+with each corner's libraries, the final parasitics, the functional-mode SDC
+and OpenROAD's default activity (own checks on flow-14, ``report_power``).
+
+.. list-table:: Leakage of flow-14, mW
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - SRAMs (estimate)
+     - total
+   * - SS (0.63 V, 100 C)
+     - 2.02
+     - 1.80
+     - 3.83
+   * - TT (0.70 V, 25 C)
+     - 0.26
+     - 1.80
+     - 2.06
+   * - FF (0.77 V, 0 C)
+     - 0.15
+     - 1.80
+     - 1.96
+
+The kit characterizes SS at 100 C and FF at 0 C, so the cells leak most at SS
+and least at FF. The SRAM views give one typical figure, 0.129 mW a macro,
+which is read at every corner, so the SRAM column is an estimate.
+
+Resets and power-on
+-------------------
+
+Both resets may be asserted and released at any time, and the block times both
+edges internally. At power-on:
+
+1. Bring up the supply with ``scan_mode`` and ``scan_en`` low and both resets
+   asserted.
+2. Start ``clk`` and ``apb_clk``.
+3. Hold ``rst_n`` and ``apb_rst_n`` low together for at least 8 ``apb_clk``
+   cycles (80 ns at 100 MHz), with both clocks running.
+4. Release them in either order. ``apb_pready`` stays low for 4 ``apb_clk``
+   cycles after the APB domain leaves reset, so an early access only waits.
+5. Clear ``INT_STATUS`` once, since ``CORE_RESET`` is set when ``rst_n`` is
+   released more than about 60 ns after ``apb_rst_n``. Then write ``CFG`` and
+   set ``ENABLE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+   * - ``rst_n`` alone
+     - 8 ``clk`` cycles (5.9 ns)
+   * - ``apb_rst_n`` alone
+     - 4 ``apb_clk`` cycles (40 ns at 100 MHz)
+   * - both, at power-on
+     - low together for 8 ``apb_clk`` cycles, both clocks running
 
 After a core reset
 ------------------
@@ -47,27 +397,73 @@ encoder discards a partial report (one whose ``rpt_last`` it never saw).
 Software sees ``CORE_RESET`` once the reset has ended and then clears and sets
 ``ENABLE``. The block takes no estimate word until then.
 
-Resets and clocks
------------------
-
-Both resets may be asserted and released at any time, and the block times
-both edges internally. At power-on both must be asserted together for at least
-8 ``apb_clk`` cycles with both clocks running. The minimum lengths for a reset
-of one domain alone are in :doc:`interface`.
-
-``clk`` and ``apb_clk`` are asynchronous. The block has no crossing that needs
-a relation between them.
-
 Scan
 ----
 
-Scan test uses ``scan_mode`` = 1 and ``scan_en`` = 1 for shift, 16 chains from
-``scan_in[i]`` to ``scan_out[i]`` at up to 100 MHz on both clocks. In
-functional operation both are tied to 0.
+The block has 16 full-scan chains, each on one clock, from ``scan_in[i]`` to
+``scan_out[i]``. A chain with an odd number of flops returns its input
+inverted.
 
-Power
------
+.. list-table:: Chains (flow-14)
+   :header-rows: 1
 
-The block has one supply pair on the M9 straps. The SRAM power used for the
-static IR drop is 3 mW for each 256x128 macro and 4 mW for each 64x256 macro
-at full activity. These rest on the macros' abstract views and are estimates.
+   * - chains
+     - clock
+     - flops each
+     - ``scan_out`` against ``scan_in``
+   * - 0, 8
+     - ``clk``
+     - 1,173
+     - inverted
+   * - 1 to 6, 9 to 15
+     - ``clk``
+     - 1,174
+     - same polarity
+   * - 7
+     - ``apb_clk``
+     - 97
+     - inverted
+
+Chains are numbered by where their flops lie, so the ``apb_clk`` chain can
+take another number in a new layout. The test program should take the chain
+table from the layout it tests.
+
+Test holds ``scan_mode`` high throughout. ``scan_en`` is high to shift and low
+to capture. Both clocks shift at up to 100 MHz, so a load of the longest chain
+takes 1,174 cycles (11.74 us). In scan mode every clock gate is open while
+``scan_en`` is high, and each reset input drives its domain's internal reset
+directly, so ``rst_n`` and ``apb_rst_n`` are held high while the chains shift.
+The shift check of the project does exactly that, and all 16 chains passed it
+(own checks on flow-14, 2,412 cycles).
+
+In functional operation ``scan_mode`` and ``scan_en`` are tied to 0, the
+``scan_in`` pins may be tied low, and the ``scan_out`` pins carry no function.
+
+Spare cells
+-----------
+
+Clusters of spare gates (NAND2, NOR2, inverters, buffers, AOI, OAI and AO22
+with an inverter for a multiplexer) let a fix be made in the metal layers
+alone. Flow-14 has 24 clusters, one in each square of a 6 x 4 grid of
+49.75 x 49.41 um, with 1,656 cells in all (144.2 um2). Their instances are
+named ``spare_<column>_<row>_...``, with column 0 at the west edge and row 0
+at the south edge, and their inputs are tied low through tie cells.
+:doc:`physical_design` gives the rule, the cells of a cluster and the place of
+each cluster.
+
+Estimates
+---------
+
+The SRAM macros have abstract views with a typical timing corner only, read at
+every corner with a 10% derate, and no layout. The following figures rest on
+them and are estimates:
+
+* every timing figure on a path to or from an SRAM, including the tightest
+  SRAM input (+16.5 ps of hold at FF) and the SRAMs' minimum period;
+* the SRAM clock arrivals and their lead on the registers;
+* the SRAM power (77.5 mW of the 114.7 mW at TT, sign-off run whole3 on the
+  layout of flow-10), the SRAM leakage (1.80 mW at every corner) and the IR
+  drop;
+* DRC and LVS, which take the SRAMs as black boxes with their LEF pins. In
+  sign-off run whole3 (layout flow-10) DRC also ran on a sample of 131 of the
+  die's 651 windows.

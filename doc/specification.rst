@@ -358,3 +358,13 @@ Full scan, 16 chains, shifted at 100 MHz on both clocks. Registers use
 synchronous resets, since no ASAP7 scan flop has an asynchronous reset. No
 chain mixes ``clk`` and ``apb_clk``, and none ends on a synchronizer's first
 stage.
+
+Physical design
+---------------
+
+The block is one flat layout of 302.832 um by 201.960 um, sized for 62%
+utilization of the core after the scan swap, with the estimate banks along the
+south edge and the covariance and coefficient banks along the north edge. Its
+floorplan, pins, power grid, clock tree, scan chains, threshold voltages,
+timing margins and spare cells are described, with the derivation of each
+size, in :doc:`physical_design`.
