@@ -71,8 +71,3 @@ built = "$flow/views/serpens_csi.lef"
 [[rebuilt]]
 committed = "views/serpens_csi_*.lib"
 built = "$flow/views/serpens_csi_*.lib"
-
-[[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "spare cells for metal-only fixes, with every input tied low through a tie cell until an ECO connects them"
