@@ -252,10 +252,11 @@ signoff: final gds routed-picture
 	@tail -n 1 $(SIGNOFF_DIR)/whole.log | grep -q '^SIGNOFF PASS'
 	@tail -n 1 $(SIGNOFF_DIR)/own.log | grep -q ' 0 failed$$'
 
-# Release: the same run under the release bars, which leave nothing open, with its figures recorded
-# in runs/signoff.csv. The views are built before the sign-off run, which compares them with views/.
+# Release: the same run under the release bars, which leave nothing open and compare the figures
+# with runs/signoff.csv, so a run of its own must have recorded them first (make signoff
+# SIGNOFF_ARGS=--record). The views are built before the sign-off run, which compares them with views/.
 release:
-	$(MAKE) signoff SIGNOFF_ARGS="--release --record"
+	$(MAKE) signoff SIGNOFF_ARGS=--release
 
 .PHONY: release
 
