@@ -22,3 +22,8 @@ flow-11,2026-12-24,4c158fa,final,21.0,0,9.5,0,0,,,"HOLD_MARGIN 16, 24 spare-cell
 flow-12,2026-12-24,4c158fa,final,30.3,0,12.5,0,0,38351,,"HOLD_MARGIN 18, otherwise flow-11; built in build/flow4"
 flow-13,2026-12-24,5931a3f,final,26.9,0,13.5,0,0,38225,,"normalizer window from a sign-extended word (104084 cells); clock-path slew 52.9 ps at TT inside the quantizer's gated branch, check-clocks fails at 50; built in build/flow5"
 flow-14,2026-12-24,ce44b1c,final,36.8,0,13.6,0,0,,124940,"tree wires at most 60 um; clock-path slew 45.3 ps TT, 51.7 SS, 42.4 FF; clk insertion 256.4 ps mean at TT, skew 18.3; 10854 hold buffers; 61.84% after the swap, 63.18% placed; SLVT 10.5%; built in build/flow5"
+ci-02,2026-12-24,239a58f,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, beside sign-off run whole4 at -j 5: 17 passed, 0 failed in 17 min 27 s; lanes side by side; mutants 418 s, route 479 s, early 228 s, coverage 29 s"
+signoff-04,2026-12-24,239a58f,make signoff,,,,,,,,"whole4 on a fresh clone, layout of flow-14 rebuilt byte for byte; own checks 10 passed; sign-off stopped after rtl, structure, crossings, equiv, power, ir, gatesim errors and parasitics fail: tie nets named as their tie cells"
+flow-15,2026-12-24,cf9a63a,final,36.8,0,13.6,0,0,,124940,"tie nets of the spare cells renamed spare_X_Y_low_N; otherwise flow-14, same final timing; no SPEF warning; built in build/flow5"
+signoff-05,2026-12-24,cf9a63a,make signoff,,,,,,,,"whole5 in the project's checkout on flow-15: structure failed on an [[allow]] for the spare cells' outputs that matched no finding; stopped"
+signoff-06,2026-12-24,b469c69,make signoff,36.8,0,13.6,0,0,38050,124940,"whole6 with --record on flow-15: SIGNOFF PASS, 29 passed; own checks 11 passed; 51 min 23 s at -j 7; hold +13.6 at FF in func and shift; IR 0.79%; 114.6 mW; DRC seeds 13 and 14 0 violations"

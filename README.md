@@ -9,86 +9,115 @@ iteration, and packs the quantized PMI fields for the UCI encoder. It is one
 flat ASAP7 block at 1351.68 MHz (739.82 ps) with 14 SRAM macros and four
 complex MAC lanes.
 
-![routed layout](doc/images/routed.png)
+![placed layout, cells coloured by unit](doc/images/placed.png)
 
-**Status: SIGNOFF PASS.** One complete run of the sign-off command on the
-routed layout of commit bdfe617 gave `SIGNOFF PASS` (28 checks passed, the
-rest not applicable), with nothing pending, and every own check passes on the
-same layout. `make signoff` on a fresh clone of commit 802b10e rebuilt it
-from the netlist up with identical figures and gave the same verdict, with 9
-own checks passed (91 minutes). The RTL is proposed for freeze (below).
+The picture shows the closing layout (run flow-14) with its cells coloured by
+RTL unit, the SRAMs named and the spare-cell clusters in black (`make
+unit-picture`). The routed layout is in `doc/images/routed.png`, the floorplan
+in `doc/images/floorplan.png`, and the physical design in
+`doc/physical_design.rst`.
+
+**Status: SIGNOFF PASS, not yet released.** The complete sign-off run on the
+closing layout (run flow-15, built by commit cf9a63a and unchanged since; run
+at commit b469c69), sign-off run whole6 with `--record`, gave
+`SIGNOFF PASS` (29 checks passed, the rest not applicable), with nothing
+pending, and all 11 own checks passed on the same layout (`make signoff`, 51 minutes). The release is not made yet: `make release` applies the release
+bars, which compare the run's figures with this record, and a release run
+cannot write the record itself, so it needs one more complete run. Chip
+integration finds the views in `views/` and the notes in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures name the run that gave them. "Sign-off run whole3" is one complete
-`signoff run --record` on the routed layout of commit bdfe617, built with
-`make final gds FLOW_DIR=build/flow3`; its report excerpts are in
-`runs/signoff-02-whole.rst` and its figures in `runs/signoff.csv`. "Own
-checks" are the project's scripts on the same layout (`runs/checks-01-own.rst`),
-and "CI run 689389c" is a run of `.ci/run` on a clean checkout of that commit.
+Figures name the run that gave them. "Sign-off run whole6" is the complete
+`make signoff SIGNOFF_ARGS=--record` on the closing layout; its figures are in
+`runs/signoff.csv` and its excerpts in `runs/signoff-03-closure.rst`. "Own
+checks" are the project's scripts on the same layout, run by the same `make
+signoff`. Runs flow-11 to flow-15 are in `runs/flow-11-closure.rst`; flow-15
+differs from flow-14 only in the names of the spare cells' tie nets. "CI run
+239a58f" is `.ci/run` on a clean checkout of that commit with an empty HOME.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 739.82 ps | setup +22.8 ps (func, SS); +152.4 ps at TT, +202.8 ps at FF; flow's own timing +17.3 ps | sign-off run whole3 |
-| hold | 8 ps uncertainty, SS and FF | +5.0 ps in func and shift (FF); +14.8 ps at TT, +25.0 ps at SS; flow's own timing +8.8 ps in func and shift | sign-off run whole3 |
-| scan shift | 100 MHz, 16 chains | 16 chains, one clock each, all shift a random pattern through (2,412 cycles, 0 broken) | own checks |
-| full report, 32 ports, 19 subbands, rank 2, 8 iterations | 20,000 cycles at 4 lanes | 16,099 cycles (`FIGURE report_cycles`), margin 3,901 | sign-off run whole3 (`goals`) |
+| core clock, SS 0.63 V 100 C | 739.82 ps | setup +36.8 ps in func at SS; +159.7 at TT, +213.7 at FF | sign-off run whole6 |
+| hold | 8 ps uncertainty; the block keeps +10 ps for the chip | +13.6 ps at FF in func and shift; +24.1 at TT, +38.7 at SS | sign-off run whole6 |
+| flow against sign-off | | flow's final report: setup +36.8 ps at SS, hold +13.6 ps at FF in both modes | flow-14, flow-15 |
+| scan shift | 100 MHz, 16 chains | 16 chains, one clock each, all shift a random pattern through | own checks |
+| full report, 32 ports, 19 subbands, rank 2, 8 iterations | 20,000 cycles at 4 lanes | 16,099 cycles (`FIGURE report_cycles`) | sign-off run whole6 |
 | iteration latency | 22 cycles at 4 lanes | 21 cycles | own checks |
-| accumulator path group | slack at least 0 at SS, one register stage | +42.4 ps routed (flow's timing); lane loops one stage | own checks |
-| clock tree | skew and insertion measured at each corner | `clk` 262.1 ps mean insertion and 22.4 ps skew at SS, 201.6 and 21.2 at TT, 168.5 and 22.5 at FF; clock-path slew 56.9 ps at TT (bound 60) | own checks (`check-clocks`) |
-| size | about 80,000 placed cells | 104,226 synthesized, 116,783 placed (LANES = 4) | sign-off run whole3 |
-| SLVT share | at most 32% | 9.3% of cells | own checks |
-| outline | 1.5:1, long side south, 62% | 302.832 x 201.96 um; 61.84% after the scan swap, 62.84% placed | own checks (floorplan) |
-| static IR drop | at most 3% a rail | 0.69% (4.8 mV), an estimate | sign-off run whole3 |
-| power | (workload) | 114.7 mW on the workload, 77.5 mW of it SRAM, 2.1 mW leakage at TT (estimate) | sign-off run whole3 |
-| router violations, DRC, LVS | none | 0 router violations; DRC 0 violations on 131 of the die's 651 windows; LVS pass | sign-off run whole3 |
-| equivalence | final netlist equal to the RTL, scan held off | proved (two steps, 40 s) | own checks (`check-equiv`) |
-| bench, mutants | all runs pass; 26 of 30 and 14 of 20 | 10 runs pass; 27 of 30 and 17 of 20 | sign-off run whole3 |
-| coverage | 90% of lines and branches | 99.4% lines, 98.6% branches | sign-off run whole3 |
-| landing checks | `.ci/run` passes within 180 minutes | 13 passed, 0 failed, 77 minutes | CI run 689389c |
+| accumulator path group | slack at least 0 at SS, one register stage | +71.6 ps routed; lane loops one stage | flow-14, own checks |
+| clock tree | skew, insertion and slew at each corner | `clk` insertion 332.4 / 256.4 / 214.5 ps mean and skew 22.6 / 18.3 / 16.6 ps at SS / TT / FF; worst clock-path slew 45.3 ps at TT (bound 50), 51.7 at SS, 42.4 at FF | own checks (`check-clocks`) |
+| size | about 104,000 synthesized cells (planned 80,000 placed) | 104,070 synthesized, 124,940 placed (LANES = 4) | sign-off run whole6 |
+| spare cells | about 1% of the cell area | 24 clusters, 1,656 cells, 144.2 um2 (0.86%) | flow-11 |
+| SLVT share | at most 32% | 10.5% of cells | own checks |
+| outline | 1.5:1, long side south, 62% at freeze; die_area_um2 at most 61,160 | 302.832 x 201.96 um, 61,160 um2; 61.84% after the scan swap, 63.18% placed | own checks, sign-off run whole6 (`goals`) |
+| static IR drop | at most 3% a rail | 0.79% (5.6 mV), an estimate | sign-off run whole6 |
+| power | (workload) | 114.6 mW on the workload, 77.5 mW of it SRAM, 2.1 mW leakage at TT (estimate) | sign-off run whole6 |
+| router violations, DRC, LVS | none | 0 router violations; DRC 0 violations on 131 windows of 651, and 0 on each of the seeds in `runs/signoff-03-closure.rst`; LVS pass | sign-off run whole6 |
+| equivalence | final netlist equal to the RTL, scan held off | proved | own checks (`check-equiv`) |
+| hand-off views | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin orders | built by `make views`; the committed LEF and Liberty equal the rebuilt ones; the views check passes | sign-off run whole6 (`rebuilt`), own checks |
+| bench, mutants | every run passes; 85% of 30 and 70% of 20 | 11 runs pass; 29 of 30 and 17 of 20 | sign-off run whole6 |
+| coverage | 90% of lines and branches | 99.4% lines, 98.6% branches | sign-off run whole6 |
+| landing checks | `.ci/run` passes within 180 minutes, aim 30 | 17 passed, 0 failed, 17 min 27 s (beside a sign-off run at `-j 5`) | CI run 239a58f |
 
 At 8 lanes, the same RTL takes 10,673 cycles for a full report (limit
 12,000) and 13 cycles an iteration (limit 14); the first synthesis at 8 lanes
 gave 140,028 cells, which is why 4 lanes were chosen (`runs/synth-07-lanes.rst`).
-The design is above the planned 80,000 placed cells at every lane count.
 
 ## Sign-off
 
-`make signoff` builds every stage from the netlist to GDS, runs the sign-off
-command on all of it, then the project's own checks, and prints both verdicts.
-It passes only on `SIGNOFF PASS` with no failed own check. Items that fail and
-are accepted for now stand in `signoff/pending` with their figure and cause.
-The list is empty: nothing is pending.
+`make signoff` builds every stage from the RTL to GDS and the views, runs the
+sign-off command on all of it, then the project's own checks, and prints both
+verdicts. It passes only on `SIGNOFF PASS` with no failed own check. `make
+release` does the same under the release bars. Items that fail and are
+accepted for now stand in `signoff/pending` with their figure and cause. The
+list is empty: nothing is pending.
 
 The own checks cover what the command does not measure: the scan shift through
 every chain, the four-state reset simulation, the equivalence proof, the
-iteration latency, the accumulator-loop trace with its path group's slack, the
-SLVT share, the floorplan (utilization, pin sides and order, chains), and the
-clock tree's insertion delay, skew and clock-path slew at every corner and mode.
+iteration latency, the CFG copy into the core, the accumulator-loop trace with
+its path group's slack, the SLVT share, the floorplan (utilization, pin sides
+and order, chains), the clock tree's insertion delay, skew and clock-path slew
+at every corner and mode, and the hand-off views.
+
+The flow's final timing comes from OpenROAD's extraction and OpenSTA on the
+final DEF, as sign-off's does, and equals sign-off's within 1 ps. The router's
+own extraction had read hold about 4 ps better at FF (`runs/flow-11-closure.rst`).
 
 Known weak points:
 
 * Two reads in the eigen engine can index past the end of their arrays, and
-  the RTL then reads an unknown value. `cov_rd[read_bank]` never does in
-  operation (the bank select takes 0 to 2 only). `start_row[subband]` does if
-  software writes `SUBBANDS` as 0 or above 19: the hardware does not check CFG against
-  the ranges of the register map, and the interface leaves such values
-  undefined. The equivalence proof lets both reads take any value.
-* Three mutants survive the benches, two of them in the normalizer's window
-  at a leading one of 4, which no reaching input was found for
-  (`runs/bench-01-mutants.rst`).
+  the RTL then reads an unknown value, but neither does in operation.
+  `cov_rd[read_bank]` has a bank select of 0 to 2 only, and
+  `start_row[subband]` would need `SUBBANDS` of 0 or above 19 in the core's
+  copy of CFG. That copy is always legal: CFG refuses a write with any illegal
+  field (PSLVERR, nothing written), the reset values of CFG and of the copy are
+  legal, and the core copies CFG only while it is held (bench run `cfg_copy`
+  and `check-cfg-copy`, over APB and core resets swept around the copy). The
+  field check reads the write data of the setup phase, so it relies on the
+  master holding PWDATA into the access phase, as APB requires. The
+  equivalence proof lets both reads take any value.
+* The CFG copy needs CFG to stay still for a core cycle on each side of the
+  copy, which the 739.82 ps bound on the APB-to-core paths gives. A core
+  period above about 3.5 ns, far outside the specification, lets a CFG write
+  in during a report.
+* One mutant of 30 and three of 20 survive the benches: 29 (`u_ctrl.linger` bit 3 stuck at 0), and in control 101 (`u_eigen.dm_ready` reset value), 104 (`u_select.quad_valid` with `picked_valid` stuck at 1 under reset) and 105 (`u_cov.capture_a_im` condition inverted). The normalizer's rewrite changed the draw, and these four have no better test yet; the earlier draw's survivors are analysed in `runs/bench-01-mutants.rst`.
 * SRAM timing, power and IR drop rest on the macros' typical-only abstract
-  views, so they are estimates. DRC runs on a sample of the die's windows.
-* Clock-path slew at TT is 56.9 ps against the 60 ps bound.
+  views, so they are estimates. DRC runs on a sample of the die's windows in
+  each run; further seeds are recorded in `runs/signoff-03-closure.rst`.
+* The clock-path slew bound of the specification holds at TT. At SS the
+  worst clock-path pin reads 51.7 ps, and no SDC sets a clock-path limit.
+* No spare flops: one with its clock tied would be an unclocked endpoint.
+* The design is above the planned 80,000 placed cells at every lane count;
+  the limits now plan about 104,000 synthesized cells at four lanes.
 
 ## RTL freeze
 
-The RTL is proposed for freeze at commit bdfe617 ("Eigen engine: Dr adder
-tree sized by the lane count"). The outline below is what 62% utilization of
-the core gives from the area after the scan swap, with taps and macros, at
-1.5:1 with the long side south, inside a 2.16 um core margin. `DIE_SIZE` in
-`flow/config.mk` holds it from now on, and the floorplan no longer sizes the
-die from the netlist.
+The RTL was frozen at commit bdfe617 ("Eigen engine: Dr adder tree sized by
+the lane count"), with the outline below. One change followed, at commit
+5931a3f, for a report: the coverage check spent 900 s in each of its two
+simulator builds on the normalizer's window loop, and the window is now
+written as an OR over a slice of the sign-extended word, proved equal to the
+old one (`runs/flow-11-closure.rst`).
 
 | figure | value |
 |---|---|
@@ -97,30 +126,29 @@ die from the netlist.
 | die_area_um2 | 61,160 |
 | core | 298.512 x 197.640 um (58,998 um2) |
 
-The area that set it was 16,285 um2 of cells and taps and 20,269 um2 of
-macros after the scan swap, 61.96% of the core, on the netlist of commit
-21000a2, one RTL change before the freeze commit (run flow-09 in
-`runs/runs.csv`). The frozen RTL has 108 registers fewer and fills the same
-core to 61.84% (16,215 um2), within the floorplan check's tolerance of 0.5
-points. Sized afresh from the frozen netlist, the floorplan would give
-302.292 x 201.960 um (61,051 um2), 0.54 um narrower;
-the proposal keeps the outline on which the complete sign-off run passed.
+The outline is what 62% utilization of the core gives from the area after the
+scan swap, with taps and macros, at 1.5:1 with the long side south, inside a
+2.16 um core margin. The area that set it was 16,285 um2 of cells and taps and
+20,269 um2 of macros after the scan swap on the netlist of commit 21000a2 (run
+flow-09). The closing layout fills the same core to 61.84% after the swap.
+`DIE_SIZE` in `flow/config.mk` holds it.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review table |
+| `doc/` | specification, physical design, interface, integration notes, design review table, pictures |
 | `rtl/` | SystemVerilog, one module per file; `serpens_pkg.sv` sets `LANES` |
-| `tb/` | the self-checking top-level testbench (ten runs, `+test=NAME`) |
+| `tb/` | the self-checking top-level testbench (eleven runs, `+test=NAME`) |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/` | generated cases, unit benches, the project's own checks |
-| `constraints/` | one SDC per mode (`func`, `shift`) |
-| `flow/` | layout flow: floorplan, pins, power grid, scan, placement, clock tree, routing, GDS |
+| `constraints/` | one SDC per mode (`func`, `shift`), and the one the timing models are written from |
+| `flow/` | layout flow: floorplan, pins, power grid, scan, placement, spare cells, clock tree, routing, extraction, GDS, views |
+| `views/` | LEF abstract and Liberty models at SS, TT and FF for chip integration, written by `make views` |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | run table (`runs.csv`) and a record of each run that decided something |
 | `tools/` | tool layer: make include, synthesis script, run scripts, versions |
-| `scripts/` | SLVT share, accumulator-loop trace, scan chain table, clock summary, landing checks |
+| `scripts/` | landing checks, views check, pictures, SLVT share, accumulator-loop trace, scan chain table, clock summary |
 
 ## Building and checking
 
@@ -130,18 +158,19 @@ KLayout and the `signoff` command, which is the project's sign-off. Only its
 `SIGNOFF PASS` counts as signed off.
 
     make                 # synthesis through detailed placement, picture, floorplan check
-    make route final gds # clock tree, routing, final netlist and parasitics, GDS
+    make final gds       # clock tree, routing, final netlist, parasitics and timing, GDS
+    make views           # GDS, LEF, Liberty, netlist, SPEF, SDC and pin orders in $(FLOW_DIR)/views
     make ci              # the landing checks (the test command; .ci/run calls it)
+    make signoff         # everything to GDS and views, the whole sign-off and the own checks (outside CI)
+    make release         # the same under the release bars
+    make pictures        # the floorplan figure and the placed picture in doc/images
 
-`make ci` runs the model's self-test, `signoff run --only
-lock,design,bench,mutants,coverage`, the flow at full size through detailed
-routing and GDS, `signoff run --early` on the placed DEF, and the own checks:
-floorplan, routing (router violations and slack not listed as pending), clock
-tree, scan shift, equivalence of the final netlist with the RTL, SLVT share,
-four-state reset, iteration latency and accumulator loops. It prints one line
-per check and `N passed, N failed`.
-
-    make signoff         # everything to GDS, the whole sign-off and the own checks (outside CI)
+`make ci` runs its checks side by side in four lanes: the layout flow at full
+size through detailed routing and GDS with its checks (early sign-off,
+floorplan, routing, clocks, views, scan shift, equivalence, SLVT share,
+accumulator loops), the sign-off command's mutants, its coverage, and the
+model, bench, iteration latency, CFG copy and four-state reset checks. It
+prints one line per check with its time, and `N passed, N failed`.
 
 Figures that rest on the SRAM macros use their abstract views, which have a
 typical timing corner only, so they are estimates.
