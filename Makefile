@@ -222,6 +222,24 @@ check-iteration-latency:
 check-cfg-copy:
 	bash tools/own_cfg_copy.sh
 
+check-gate-idle:
+	bash tools/own_gate_idle.sh
+
+# The same run on a copy of csi_ctrl whose phase windows never close, because the linger count is
+# loaded with 0 in place of LINGER (bit 3 stuck at 0). It passes only when the probe fails that copy.
+GATE_IDLE_MUTANT = build/gate_idle/self_test
+check-gate-idle-self-test:
+	mkdir -p $(GATE_IDLE_MUTANT)/rtl
+	sed "s/linger\[p\] <= LINGER;/linger[p] <= 4'd0;/" rtl/csi_ctrl.sv > $(GATE_IDLE_MUTANT)/rtl/csi_ctrl.sv
+	@changed=$$(diff rtl/csi_ctrl.sv $(GATE_IDLE_MUTANT)/rtl/csi_ctrl.sv | grep -c '^>' || true); \
+	if [ "$$changed" -ne 1 ]; then echo "GATE IDLE SELF-TEST FAIL the mutation changed $$changed lines"; exit 1; fi
+	@status=0; GATE_IDLE_RTL_PATCH=$(GATE_IDLE_MUTANT)/rtl GATE_IDLE_OUT=$(GATE_IDLE_MUTANT)/run \
+		bash tools/own_gate_idle.sh > $(GATE_IDLE_MUTANT)/run.log 2>&1 || status=$$?; cat $(GATE_IDLE_MUTANT)/run.log; \
+	if [ "$$status" -ne 0 ] && grep -q '^GATE IDLE FAIL' $(GATE_IDLE_MUTANT)/run.log \
+		&& grep -q 'still open' $(GATE_IDLE_MUTANT)/run.log; then \
+		echo "GATE IDLE SELF-TEST PASS the stuck linger count fails the check"; \
+	else echo "GATE IDLE SELF-TEST FAIL the stuck linger count passes the check or fails for another reason"; exit 1; fi
+
 check-reset-xcheck:
 	bash tools/own_reset_xcheck.sh
 
@@ -236,8 +254,8 @@ ci:
 	python3 scripts/checks.py
 
 .PHONY: signoff-function signoff-function-bench signoff-function-mutants signoff-function-coverage \
-	signoff-early check-iteration-latency check-cfg-copy check-reset-xcheck check-accumulator-loops \
-	check-vt check-route ci signoff
+	signoff-early check-iteration-latency check-cfg-copy check-gate-idle check-gate-idle-self-test \
+	check-reset-xcheck check-accumulator-loops check-vt check-route ci signoff
 
 # Whole sign-off: every stage to GDS, the command on all of it, then the project's own checks.
 # Both verdicts are printed; the target passes only on SIGNOFF PASS and no failed own check.

@@ -18,6 +18,7 @@ CHECKS = [
     ("flow", "make place", 90),
     ("iteration-latency", "make check-iteration-latency", 20),
     ("cfg-copy", "make check-cfg-copy", 10),
+    ("gate-idle", "make check-gate-idle", 10),
     ("reset-xcheck", "make check-reset-xcheck", 20),
     ("early", "make signoff-early", 30),
     ("floorplan", "make check-floorplan", 5),
@@ -37,7 +38,7 @@ LANES = [
     ["flow", "early", "floorplan", "route", "clocks", "views", "scan-shift", "equiv", "vt-share", "accumulator-loops"],
     ["function-coverage"],
     ["function-mutants"],
-    ["model", "function-bench", "iteration-latency", "cfg-copy", "reset-xcheck"],
+    ["model", "function-bench", "iteration-latency", "cfg-copy", "gate-idle", "reset-xcheck"],
 ]
 
 # checks that read what another lane builds
@@ -46,7 +47,7 @@ NEEDS = {"reset-xcheck": ["flow"]}
 GROUPS = {"function": ["function-bench", "function-mutants", "function-coverage"]}
 
 # The project's own checks that follow a whole sign-off run, on the layout that it judged
-OWN = ["iteration-latency", "cfg-copy", "reset-xcheck", "floorplan", "route", "clocks", "views", "scan-shift", "equiv", "vt-share", "accumulator-loops"]
+OWN = ["iteration-latency", "cfg-copy", "gate-idle", "reset-xcheck", "floorplan", "route", "clocks", "views", "scan-shift", "equiv", "vt-share", "accumulator-loops"]
 
 print_lock = threading.Lock()
 running = set()
