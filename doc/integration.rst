@@ -13,7 +13,7 @@ Figures name the run that made them. They come from run flow-14 (commit
 ce44b1c) and from the project's own checks on it. The closing layout, run
 flow-15 (commit cf9a63a), differs from it only in the names of the spare
 cells' tie nets, with the same final timing. The power, IR drop and DRC
-figures are from sign-off run whole3 on the layout of run flow-10 and say so.
+figures are from sign-off run whole6 on the layout of flow-15 and say so.
 
 Views
 -----
@@ -156,8 +156,9 @@ only, since the timing models already count the block's insertion.
      -
 
 These arrivals are timed by OpenROAD on the final parasitics, with the
-extraction that sign-off also uses. On the layout of flow-10 that extraction
-and timer read every figure within 1 ps of sign-off run whole3.
+extraction that sign-off also uses. On the layout of flow-15 that extraction
+and timer read the functional setup slack at SS and the hold slack at FF
+exactly as sign-off run whole6 did.
 
 The SRAMs are clocked 16 to 53 ps ahead of the registers, so that their 50 ps
 of hold costs few buffers. The lead is inside the block and in its timing
@@ -300,15 +301,15 @@ one of them, since the block's drop was computed with all 55 fed.
      - value
      - run
    * - static IR drop, VDD
-     - 0.69% (4.85 mV at 0.70 V), at ``gen_cov_bank[2]``
-     - sign-off run whole3 (layout flow-10)
+     - 0.79% (5.55 mV at 0.70 V), at a clock leaf buffer near (83.6, 104.0) um
+     - sign-off run whole6 (layout flow-15)
    * - static IR drop, VSS
-     - 0.68% (4.75 mV)
-     - sign-off run whole3 (layout flow-10)
+     - 0.68% (4.76 mV), near (161.4, 129.1) um
+     - sign-off run whole6 (layout flow-15)
 
 The limit of 3% a rail covers the whole path from the chip's supply to the
-cells, so the block and the chip's grid share it. With the block's 0.69%, the
-chip's grid may drop at most 2.31% (16.2 mV at 0.70 V) up to the block's M9
+cells, so the block and the chip's grid share it. With the block's 0.79%, the
+chip's grid may drop at most 2.21% (15.4 mV at 0.70 V) up to the block's M9
 straps. The SRAM power used for the block's drop is 3 mW for each
 ``fakeram_256x128`` and 4 mW for each ``fakeram7_64x256`` at full activity.
 
@@ -320,11 +321,11 @@ straps. The SRAM power used for the block's drop is 3 mW for each
      - clock tree
      - leakage
      - run
-   * - 114.7
+   * - 114.6
      - 77.5
-     - 7.1
+     - 6.6
      - 2.1
-     - sign-off run whole3 (layout flow-10)
+     - sign-off run whole6 (layout flow-15)
 
 The workload runs ``clk`` at 0.74 ns and ``apb_clk`` at 10 ns for 36.7 us.
 Its activity comes from a simulation without cell delays, so glitch power is
@@ -461,9 +462,9 @@ them and are estimates:
 * every timing figure on a path to or from an SRAM, including the tightest
   SRAM input (+16.5 ps of hold at FF) and the SRAMs' minimum period;
 * the SRAM clock arrivals and their lead on the registers;
-* the SRAM power (77.5 mW of the 114.7 mW at TT, sign-off run whole3 on the
-  layout of flow-10), the SRAM leakage (1.80 mW at every corner) and the IR
+* the SRAM power (77.5 mW of the 114.6 mW at TT, sign-off run whole6 on the
+  layout of flow-15), the SRAM leakage (1.80 mW at every corner) and the IR
   drop;
 * DRC and LVS, which take the SRAMs as black boxes with their LEF pins. In
-  sign-off run whole3 (layout flow-10) DRC also ran on a sample of 131 of the
+  sign-off run whole6 (layout flow-15) DRC also ran on a sample of 131 of the
   die's 651 windows.

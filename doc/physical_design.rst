@@ -15,7 +15,7 @@ run flow-15 (commit cf9a63a), differs from it only in the names of the spare
 cells' tie nets, and its final timing is the same. Final timing and parasitics
 come from OpenROAD with the extraction that sign-off uses, and "own checks"
 are the project's scripts on that layout. The few sign-off figures below are
-from sign-off run whole3 on the layout of run flow-10 and say so. The
+from sign-off run whole6 on the layout of flow-15 and say so. The
 sizes and margins are set by ``flow/config.mk`` and computed by the floorplan
 stage, and each one is derived here so that it can be checked when the
 netlist changes.
@@ -70,8 +70,8 @@ to whole sites of 0.054 um (5,528 sites, 298.512 um). The margin of 2.16 um is
      - 63.18% (limit 70%), spare cells included
      - own checks on flow-14 (floorplan)
    * - utilization of the routed layout
-     - 63.9%
-     - sign-off run whole3 (layout flow-10)
+     - 64.9%
+     - sign-off run whole6 (layout flow-15)
 
 ``DIE_SIZE`` holds the outline from the freeze on. The frozen RTL has 108
 registers fewer than the netlist that sized it, and fills the same core to
@@ -127,8 +127,8 @@ Lane region
 Every macro has a halo of 1.08 um in which rows are cut. The channels are soft
 blockages, which keep global placement out and leave room for the buffers that
 repairs add at the bank pins. Taps stand every 25 um in the rows, and the
-farthest cell lies 12.42 um from a tap (sign-off run whole3 on the layout of
-flow-10, limit 30).
+farthest cell lies 12.42 um from a tap (sign-off run whole6 on the layout of
+flow-15, limit 30).
 
 .. figure:: images/placed.png
    :width: 600px
@@ -268,11 +268,11 @@ tracks.
      - value
      - run
    * - static IR drop, VDD
-     - 0.69% (4.85 mV), worst at ``gen_cov_bank[2]`` (168.0, 176.3)
-     - sign-off run whole3 (layout flow-10)
+     - 0.79% (5.55 mV), worst at a clock leaf buffer at (83.6, 104.0)
+     - sign-off run whole6 (layout flow-15)
    * - static IR drop, VSS
-     - 0.68% (4.75 mV), worst at (161.1, 129.6)
-     - sign-off run whole3 (layout flow-10)
+     - 0.68% (4.76 mV), worst at (161.4, 129.1)
+     - sign-off run whole6 (layout flow-15)
 
 The drop is taken at the typical corner (0.70 V) on the workload's activity,
 with every M9 strap held at the ideal supply. It rests on the SRAMs' abstract
@@ -381,8 +381,9 @@ the register mean, against a bound of 5% of the period. The clock check holds
 every pin of the tree to a slew of 50 ps at TT, which leaves 10 ps under
 sign-off's bound of 60 ps. The worst pin, at 45.3 ps, is the input of a tree
 buffer in the quantizer's gated branch (``clkbuf_4_0__f__020013_/A``). On the
-layout of flow-10, sign-off run whole3 read a clock skew of 27.4 ps and a slew
-of 25.0 ps at the registers at TT.
+layout of flow-15, sign-off run whole6 read a clock skew of 22.6 ps and a
+port skew of 11.1 ps, each the worst over corners and modes, and a slew of
+28.8 ps at the registers at TT.
 
 Scan chains
 -----------
