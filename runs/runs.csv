@@ -27,3 +27,5 @@ signoff-04,2026-12-24,239a58f,make signoff,,,,,,,,"whole4 on a fresh clone, layo
 flow-15,2026-12-24,cf9a63a,final,36.8,0,13.6,0,0,,124940,"tie nets of the spare cells renamed spare_X_Y_low_N; otherwise flow-14, same final timing; no SPEF warning; built in build/flow5"
 signoff-05,2026-12-24,cf9a63a,make signoff,,,,,,,,"whole5 in the project's checkout on flow-15: structure failed on an [[allow]] for the spare cells' outputs that matched no finding; stopped"
 signoff-06,2026-12-24,b469c69,make signoff,36.8,0,13.6,0,0,38050,124940,"whole6 with --record on flow-15: SIGNOFF PASS, 29 passed; own checks 11 passed; 51 min 23 s at -j 7; hold +13.6 at FF in func and shift; IR 0.79%; 114.6 mW; DRC seeds 13 and 14 0 violations"
+drc-15,2026-12-24,6c44fce,drc seed 15,,,,,0,,,"signoff run --only drc --seed 15 on flow-15: 131 of 651 windows, 0 violations, 66686 stock markers not judged; 48 min at -j 2"
+drc-16,2026-12-24,6c44fce,drc seed 16,,,,,0,,,"signoff run --only drc --seed 16 on flow-15: 131 of 651 windows, 0 violations, 66629 stock markers not judged; 50 min at -j 2"

@@ -144,6 +144,16 @@ each with ``signoff run --only drc --seed N`` and its own ``--out``:
      - 131 of 651
      - 0
      - 63,903
+   * - 15
+     - flow-15
+     - 131 of 651
+     - 0
+     - 66,686
+   * - 16
+     - flow-15
+     - 131 of 651
+     - 0
+     - 66,629
    * - default (whole6)
      - flow-15
      - 131 of 651
@@ -151,8 +161,10 @@ each with ``signoff run --only drc --seed N`` and its own ``--out``:
      - 65,423
 
 Seeds 11 and 12 ran on flow-14, whose routing may differ from flow-15's in
-the order of nets, since only net names changed. Seeds 15 and 16 on flow-15
-were still running at the time of this record. No seed found a marker.
+the order of nets, since only net names changed. Seeds 15 and 16 ran on
+flow-15 after this record was first written, at ``-j 2`` each, in 48 and 50
+minutes. No seed found a violation. The draws may overlap, so the seven runs
+together do not cover every window.
 
 Landing checks
 --------------
