@@ -243,6 +243,14 @@ check-gate-idle-self-test:
 check-reset-xcheck:
 	bash tools/own_reset_xcheck.sh
 
+# Formal equivalence of the mutants that the bench leaves alive, outside CI: the covariance
+# proof alone can take an hour. The self-test needs a counterexample for two caught mutants.
+prove-survivors:
+	bash scripts/prove_survivors.sh
+
+prove-survivors-self-test:
+	bash scripts/prove_survivors.sh --self-test
+
 check-accumulator-loops: $(NETLIST)
 	bash tools/own_accumulator_loops.sh
 
@@ -255,7 +263,8 @@ ci:
 
 .PHONY: signoff-function signoff-function-bench signoff-function-mutants signoff-function-coverage \
 	signoff-early check-iteration-latency check-cfg-copy check-gate-idle check-gate-idle-self-test \
-	check-reset-xcheck check-accumulator-loops check-vt check-route ci signoff
+	check-reset-xcheck check-accumulator-loops check-vt check-route ci signoff \
+	prove-survivors prove-survivors-self-test
 
 # Whole sign-off: every stage to GDS, the command on all of it, then the project's own checks.
 # Both verdicts are printed; the target passes only on SIGNOFF PASS and no failed own check.
