@@ -29,3 +29,5 @@ signoff-05,2026-12-24,cf9a63a,make signoff,,,,,,,,"whole5 in the project's check
 signoff-06,2026-12-24,b469c69,make signoff,36.8,0,13.6,0,0,38050,124940,"whole6 with --record on flow-15: SIGNOFF PASS, 29 passed; own checks 11 passed; 51 min 23 s at -j 7; hold +13.6 at FF in func and shift; IR 0.79%; 114.6 mW; DRC seeds 13 and 14 0 violations"
 drc-15,2026-12-24,6c44fce,drc seed 15,,,,,0,,,"signoff run --only drc --seed 15 on flow-15: 131 of 651 windows, 0 violations, 66686 stock markers not judged; 48 min at -j 2"
 drc-16,2026-12-24,6c44fce,drc seed 16,,,,,0,,,"signoff run --only drc --seed 16 on flow-15: 131 of 651 windows, 0 violations, 66629 stock markers not judged; 50 min at -j 2"
+signoff-07,2026-12-24,6c44fce,make release,36.8,0,13.6,0,0,38050,124940,"release run rel1 on a fresh clone: SIGNOFF FAIL, 29 passed, rtl error (its SAT step stopped by a SIGTERM from another job on the machine); record 18 of 18; own checks 11 passed"
+signoff-08,2026-12-24,6d8a3b4,make release,36.8,0,13.6,0,0,38050,124940,"release run rel2 on a fresh clone, release 1.0: SIGNOFF PASS under --release, 30 passed; own checks 12 passed; flow-15 rebuilt exactly; 62 min 15 s"
