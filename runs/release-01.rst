@@ -128,7 +128,9 @@ k-induction with helper assertions that are proved along with it.
        same change applied to every lane is caught: by the unit bench, and by
        the miter with a counterexample at cycle 119, since rows 1 to 3 are read
        out after accumulator A has begun the next pass. Lane 0 is read out
-       first, while A still holds its total.
+       first, while A still holds its total. The earlier reading that it
+       would show at 8 lanes does not hold: the unit bench passes with it at
+       8 lanes too.
 
 The self-test (``make prove-survivors-self-test``, 103 s) needs a
 counterexample for two caught mutants, ``picked_last`` stuck at 1 in
@@ -136,3 +138,12 @@ counterexample for two caught mutants, ``picked_last`` stuck at 1 in
 at cycle 119), and passes. The miters assume that estimate reads answer three
 cycles after the request and that the other units drive zero on the lanes
 outside their phase; ``tests/formal/README.rst`` gives every assumption.
+
+Landing checks
+--------------
+
+CI run 0bbf5f9: ``.ci/run`` on a clean clone of commit 0bbf5f9 (release 1.0
+with the survivor proofs) with an empty HOME, beside the survivor proofs on 2
+cores: 18 passed, 0 failed, in 22 min 27 s. The longest checks were routing
+(563 s), mutants (521 s), early sign-off (324 s) and the accumulator loops
+(227 s); ``gate-idle`` took 4 s.

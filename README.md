@@ -17,47 +17,59 @@ unit-picture`). The routed layout is in `doc/images/routed.png`, the floorplan
 in `doc/images/floorplan.png`, and the physical design in
 `doc/physical_design.rst`.
 
-**Status: SIGNOFF PASS, not yet released.** The complete sign-off run on the
-closing layout (run flow-15, built by commit cf9a63a and unchanged since; run
-at commit b469c69), sign-off run whole6 with `--record`, gave
-`SIGNOFF PASS` (29 checks passed, the rest not applicable), with nothing
-pending, and all 11 own checks passed on the same layout (`make signoff`, 51 minutes). The release is not made yet: `make release` applies the release
-bars, which compare the run's figures with this record, and a release run
-cannot write the record itself, so it needs one more complete run. Chip
-integration finds the views in `views/` and the notes in `doc/integration.rst`.
+**Release 1.0: SIGNOFF PASS under the release bars.** Release 1.0 is commit
+6d8a3b4. `make release` on a fresh clone of it (release run rel2,
+`runs/release-01.rst`) built every stage from the RTL to GDS and the views,
+ran the sign-off command with `--release` and gave `SIGNOFF PASS` (30 checks
+passed, frozen, antenna, levels and faults not applicable, nothing pending,
+all 18 recorded figures within 2% of the record), and all 12 own checks
+passed, in 62 minutes. The clone rebuilt the closing layout (run flow-15)
+exactly, and every figure below is that layout's. Later commits add only run
+records, documents and the formal checks of the surviving mutants, which
+change no built file and no check of `make release`.
+
+Chip integration takes the LEF abstract and the Liberty models at SS, TT and
+FF from `views/`, the rest of the views (GDS, netlist, SPEF, SDC, pin orders,
+manifest) from `make views`, and reads `doc/integration.rst`. Closed: timing
+at every corner and mode, DRC on the sampled windows, LVS, IR drop, the
+views, the bench, coverage and mutants above their bars. Open: the weak
+points listed below, among them one surviving mutant without a proof and the
+estimates that rest on the SRAMs' typical-only views.
 
 ## Targets and results
 
-Figures name the run that gave them. "Sign-off run whole6" is the complete
-`make signoff SIGNOFF_ARGS=--record` on the closing layout; its figures are in
-`runs/signoff.csv` and its excerpts in `runs/signoff-03-closure.rst`. "Own
-checks" are the project's scripts on the same layout, run by the same `make
-signoff`. Runs flow-11 to flow-15 are in `runs/flow-11-closure.rst`; flow-15
+Figures name the run that gave them. "Release run rel2" is the `make
+release` above; its figures equal those of sign-off run whole6, the complete
+`make signoff SIGNOFF_ARGS=--record` on the same layout that wrote
+`runs/signoff.csv` (excerpts in `runs/signoff-03-closure.rst`). "Own checks"
+are the project's scripts on the same layout, run by the same `make
+release`. Runs flow-11 to flow-15 are in `runs/flow-11-closure.rst`; flow-15
 differs from flow-14 only in the names of the spare cells' tie nets. "CI run
-239a58f" is `.ci/run` on a clean checkout of that commit with an empty HOME.
+0bbf5f9" is `.ci/run` on a clean checkout of that commit with an empty HOME.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 739.82 ps | setup +36.8 ps in func at SS; +159.7 at TT, +213.7 at FF | sign-off run whole6 |
-| hold | 8 ps uncertainty; the block keeps +10 ps for the chip | +13.6 ps at FF in func and shift; +24.1 at TT, +38.7 at SS | sign-off run whole6 |
+| core clock, SS 0.63 V 100 C | 739.82 ps | setup +36.8 ps in func at SS; +159.7 at TT, +213.7 at FF | release run rel2 |
+| hold | 8 ps uncertainty; the block keeps +10 ps for the chip | +13.6 ps at FF in func and shift; +24.1 at TT, +38.7 at SS | release run rel2 |
 | flow against sign-off | | flow's final report: setup +36.8 ps at SS, hold +13.6 ps at FF in both modes | flow-14, flow-15 |
 | scan shift | 100 MHz, 16 chains | 16 chains, one clock each, all shift a random pattern through | own checks |
-| full report, 32 ports, 19 subbands, rank 2, 8 iterations | 20,000 cycles at 4 lanes | 16,099 cycles (`FIGURE report_cycles`) | sign-off run whole6 |
+| full report, 32 ports, 19 subbands, rank 2, 8 iterations | 20,000 cycles at 4 lanes | 16,099 cycles (`FIGURE report_cycles`) | release run rel2 |
 | iteration latency | 22 cycles at 4 lanes | 21 cycles | own checks |
 | accumulator path group | slack at least 0 at SS, one register stage | +71.6 ps routed; lane loops one stage | flow-14, own checks |
 | clock tree | skew, insertion and slew at each corner | `clk` insertion 332.4 / 256.4 / 214.5 ps mean and skew 22.6 / 18.3 / 16.6 ps at SS / TT / FF; worst clock-path slew 45.3 ps at TT (bound 50), 51.7 at SS, 42.4 at FF | own checks (`check-clocks`) |
-| size | about 104,000 synthesized cells (planned 80,000 placed) | 104,070 synthesized, 124,940 placed (LANES = 4) | sign-off run whole6 |
+| size | about 104,000 synthesized cells (planned 80,000 placed) | 104,070 synthesized, 124,940 placed (LANES = 4) | release run rel2 |
 | spare cells | about 1% of the cell area | 24 clusters, 1,656 cells, 144.2 um2 (0.86%) | flow-11 |
 | SLVT share | at most 32% | 10.5% of cells | own checks |
-| outline | 1.5:1, long side south, 62% at freeze; die_area_um2 at most 61,160 | 302.832 x 201.96 um, 61,160 um2; 61.84% after the scan swap, 63.18% placed | own checks, sign-off run whole6 (`goals`) |
-| static IR drop | at most 3% a rail | 0.79% (5.6 mV), an estimate | sign-off run whole6 |
-| power | (workload) | 114.6 mW on the workload, 77.5 mW of it SRAM, 2.1 mW leakage at TT (estimate) | sign-off run whole6 |
-| router violations, DRC, LVS | none | 0 router violations; DRC 0 violations on 131 windows of 651, and 0 on each of the seeds in `runs/signoff-03-closure.rst`; LVS pass | sign-off run whole6 |
+| outline | 1.5:1, long side south, 62% at freeze; die_area_um2 at most 61,160 | 302.832 x 201.96 um, 61,160 um2; 61.84% after the scan swap, 63.18% placed | own checks, release run rel2 (`goals`) |
+| static IR drop | at most 3% a rail | 0.79% (5.6 mV), an estimate | release run rel2 |
+| power | (workload) | 114.6 mW on the workload, 77.5 mW of it SRAM, 2.1 mW leakage at TT (estimate) | release run rel2 |
+| router violations, DRC, LVS | none | 0 router violations; DRC 0 violations on 131 windows of 651, and 0 on each of the seeds in `runs/signoff-03-closure.rst`; LVS pass | release run rel2 |
 | equivalence | final netlist equal to the RTL, scan held off | proved | own checks (`check-equiv`) |
-| hand-off views | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin orders | built by `make views`; the committed LEF and Liberty equal the rebuilt ones; the views check passes | sign-off run whole6 (`rebuilt`), own checks |
-| bench, mutants | every run passes; 85% of 30 and 70% of 20 | 11 runs pass; 29 of 30 and 17 of 20 | sign-off run whole6 |
-| coverage | 90% of lines and branches | 99.4% lines, 98.6% branches | sign-off run whole6 |
-| landing checks | `.ci/run` passes within 180 minutes, aim 30 | 17 passed, 0 failed, 17 min 27 s (beside a sign-off run at `-j 5`) | CI run 239a58f |
+| hand-off views | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin orders | built by `make views`; the committed LEF and Liberty equal the rebuilt ones; the views check passes | release run rel2 (`rebuilt`), own checks |
+| bench, mutants | every run passes; 85% of 30 and 70% of 20 | 11 runs pass; 29 of 30 and 17 of 20; of the four survivors, two proved equivalent, one caught by `check-gate-idle`, one open | release run rel2, `make prove-survivors` |
+| clock gating | gates closed when their units are idle | every gate closes 8 cycles after its last phase (check bound 10) | own checks (`check-gate-idle`) |
+| coverage | 90% of lines and branches | 99.4% lines, 98.6% branches | release run rel2 |
+| landing checks | `.ci/run` passes within 180 minutes, aim 30 | 18 passed, 0 failed, 22 min 27 s (beside the survivor proofs on 2 cores) | CI run 0bbf5f9 |
 
 At 8 lanes, the same RTL takes 10,673 cycles for a full report (limit
 12,000) and 13 cycles an iteration (limit 14); the first synthesis at 8 lanes
@@ -74,7 +86,8 @@ list is empty: nothing is pending.
 
 The own checks cover what the command does not measure: the scan shift through
 every chain, the four-state reset simulation, the equivalence proof, the
-iteration latency, the CFG copy into the core, the accumulator-loop trace with
+iteration latency, the CFG copy into the core, the clock gates closing after
+their phases, the accumulator-loop trace with
 its path group's slack, the SLVT share, the floorplan (utilization, pin sides
 and order, chains), the clock tree's insertion delay, skew and clock-path slew
 at every corner and mode, and the hand-off views.
@@ -100,7 +113,15 @@ Known weak points:
   copy, which the 739.82 ps bound on the APB-to-core paths gives. A core
   period above about 3.5 ns, far outside the specification, lets a CFG write
   in during a report.
-* One mutant of 30 and three of 20 survive the benches: 29 (`u_ctrl.linger` bit 3 stuck at 0), and in control 101 (`u_eigen.dm_ready` reset value), 104 (`u_select.quad_valid` with `picked_valid` stuck at 1 under reset) and 105 (`u_cov.capture_a_im` condition inverted). The normalizer's rewrite changed the draw, and these four have no better test yet; the earlier draw's survivors are analysed in `runs/bench-01-mutants.rst`.
+* One mutant of 30 and three of 20 survive the bench, and no port-level test
+  can catch the first three. Mutant 29 (`u_ctrl.linger` bit 3 stuck at 0)
+  keeps the clock gates open and changes no output; `check-gate-idle` fails
+  on it. Mutants 101 (`u_eigen.dm_ready` reset value) and 104
+  (`u_select.quad_valid` with `picked_valid` stuck at 1) are proved
+  equivalent at their modules' outputs by `make prove-survivors`. Mutant 105
+  (lane 0's `u_cov.capture_a_im` loaded under the inverted capture condition)
+  is not proved: its induction did not end, and the cov unit bench passes with
+  it at 4 to 8 lanes. The records are in `runs/release-01.rst`.
 * SRAM timing, power and IR drop rest on the macros' typical-only abstract
   views, so they are estimates. DRC runs on a sample of the die's windows in
   each run; further seeds are recorded in `runs/signoff-03-closure.rst`.
@@ -163,6 +184,7 @@ KLayout and the `signoff` command, which is the project's sign-off. Only its
     make ci              # the landing checks (the test command; .ci/run calls it)
     make signoff         # everything to GDS and views, the whole sign-off and the own checks (outside CI)
     make release         # the same under the release bars
+    make prove-survivors # formal proofs of the mutants that the bench leaves alive (outside CI)
     make pictures        # the floorplan figure and the placed picture in doc/images
 
 `make ci` runs its checks side by side in four lanes: the layout flow at full
