@@ -49,7 +49,7 @@ timing models into ``views/`` in the repository, where they are committed.
 The LEF is a ``CLASS BLOCK`` of 302.832 by 201.96 um. Its signal pins are
 0.084 um by 0.024 um shapes on the die edge, it obstructs M1 to M7 over the
 whole block, and its ``VDD`` and ``VSS`` pins are the M8 and M9 straps of the
-block's mesh.
+block's mesh. It carries no antenna data, since the kit has no antenna rules.
 
 Each timing model was written in a session of its own, with only that
 corner's cell libraries and parasitics loaded, and with the clock pins left
@@ -58,9 +58,10 @@ the block's own clock tree, so the chip times the block with the clock at its
 pin and adds no latency for the tree inside. Each clock-to-output arc comes in
 two groups: the one with an ``sdf_cond`` carries the early times, for hold, and
 the other the late times, for setup. The models cover the functional mode
-only. Scan shift at 100 MHz leaves more than 4 ns of setup slack at SS and FF,
-and it can be timed flat from the netlist, the parasitics and the shift-mode
-SDC.
+only. Scan shift is timed flat from the netlist, the parasitics and the
+shift-mode SDC. At 100 MHz it leaves a setup slack of +4,255.1, +4,451.1 and
++4,554.7 ps and a hold slack of +36.4, +21.8 and +13.6 ps at SS, TT and FF
+(release run rel2).
 
 The kit's extraction rules hold one corner, so the three parasitics files carry
 the same RC. Chip-level flat timing reads the netlist, one of them and the SDC
