@@ -122,9 +122,10 @@ k-induction with helper assertions that are proved along with it.
        steps, about 50 s each)
    * - 105, lane 0's ``u_cov.capture_a_im`` loaded under the inverted
        capture condition
-     - not proved. The miter of ``cov_engine`` with its four lanes passed its
-       base case for 4 cycles, and its induction step did not end within 25
-       minutes. The cov unit bench passes with this mutant at 4 to 8 lanes. The
+     - not proved. The miter of ``cov_engine`` with its four lanes reached a
+       base case of 3 cycles in ``make prove-survivors`` before the proof's
+       time-out of 1,800 s (4 cycles in a separate run), and its induction step
+       did not end. The cov unit bench passes with this mutant at 4 to 8 lanes. The
        same change applied to every lane is caught: by the unit bench, and by
        the miter with a counterexample at cycle 119, since rows 1 to 3 are read
        out after accumulator A has begun the next pass. Lane 0 is read out
@@ -132,7 +133,16 @@ k-induction with helper assertions that are proved along with it.
        would show at 8 lanes does not hold: the unit bench passes with it at
        8 lanes too.
 
-The self-test (``make prove-survivors-self-test``, 103 s) needs a
+``PROOF_TIMEOUT=1800 make prove-survivors`` printed, in 36 min 21 s:
+
+::
+
+    M101 eigen_engine.sv:427 dm_ready reset value 1: PROVED equivalent (base case depth 4, induction over 1 steps, 268 s)
+    M104 port_select.sv:115 quad_valid from picked_valid stuck at 1: PROVED equivalent (update: PROVED, ...; reset: PROVED, ...)
+    M105 cov_engine.sv:312 lane 0 capture_a_im under inverted delay_capture_a[3]: UNDECIDED (bounded to 3 cycles, proof time-out after 1800 s)
+    SURVIVOR PROOFS FAIL: not proved: M105
+
+The self-test (``make prove-survivors-self-test``, 109 s) needs a
 counterexample for two caught mutants, ``picked_last`` stuck at 1 in
 ``port_select`` (found at cycle 7) and the capture change in every lane (found
 at cycle 119), and passes. The miters assume that estimate reads answer three

@@ -32,3 +32,4 @@ drc-16,2026-12-24,6c44fce,drc seed 16,,,,,0,,,"signoff run --only drc --seed 16 
 signoff-07,2026-12-24,6c44fce,make release,36.8,0,13.6,0,0,38050,124940,"release run rel1 on a fresh clone: SIGNOFF FAIL, 29 passed, rtl error (its SAT step stopped by a SIGTERM from another job on the machine); record 18 of 18; own checks 11 passed"
 signoff-08,2026-12-24,6d8a3b4,make release,36.8,0,13.6,0,0,38050,124940,"release run rel2 on a fresh clone, release 1.0: SIGNOFF PASS under --release, 30 passed; own checks 12 passed; flow-15 rebuilt exactly; 62 min 15 s"
 ci-03,2026-12-24,0bbf5f9,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, beside the survivor proofs on 2 cores: 18 passed, 0 failed in 22 min 27 s; route 563 s, mutants 521 s, early 324 s, accumulator loops 227 s"
+proofs-01,2026-12-24,0bbf5f9,survivor proofs,,,,,,,,"PROOF_TIMEOUT=1800 make prove-survivors: M101 and M104 proved equivalent, M105 undecided (base case 3 cycles at the time-out); SURVIVOR PROOFS FAIL; self-test passes (counterexamples at cycles 7 and 119)"
