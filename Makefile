@@ -398,8 +398,8 @@ $(STA_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
 # reports run side by side on two threads each.
 FINAL_REPORT_RUNS = func:slow func:fast shift:slow shift:fast
 
-$(FINAL_DB): $(FINAL_DIR)/inputs.sha | $(filter $(STA_LIB_DIR)/%,$(SLOW_STA_LIBS) $(FAST_STA_LIBS))
-	STAGE_DIR=$(@D) PREV_DB=$(FILL_DB) $(PNR_RUN) flow/final.tcl 2>&1 | tee $(@D)/log.txt
+# Parasitics and the four timing reports of a final DEF in the target's folder: $(call final_reports)
+define final_reports
 	FINAL_DEF=$(@D)/$(DESIGN).def FINAL_SPEF=$(@D)/$(DESIGN).spef \
 		$(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/extract.tcl > $(@D)/extract.log 2>&1 \
 		|| { tail -n 20 $(@D)/extract.log; exit 1; }
@@ -416,6 +416,11 @@ $(FINAL_DB): $(FINAL_DIR)/inputs.sha | $(filter $(STA_LIB_DIR)/%,$(SLOW_STA_LIBS
 	if [ $$status != 0 ]; then tail -n 5 $(@D)/report_*.log; exit 1; fi
 	@cat $(@D)/timing_func_slow.txt $(@D)/timing_func_fast.txt
 	@grep -h '^hold' $(@D)/timing_shift_slow.txt $(@D)/timing_shift_fast.txt
+endef
+
+$(FINAL_DB): $(FINAL_DIR)/inputs.sha | $(filter $(STA_LIB_DIR)/%,$(SLOW_STA_LIBS) $(FAST_STA_LIBS))
+	STAGE_DIR=$(@D) PREV_DB=$(FILL_DB) $(PNR_RUN) flow/final.tcl 2>&1 | tee $(@D)/log.txt
+	$(call final_reports)
 
 $(FINAL_DIR)/gds.sha: $(FINAL_DB) FORCE
 	$(call stamp,$(FINAL_DIR)/$(DESIGN).def flow/gds.py $(TECH_LYT) $(SC_GDS),PYTHON_EXE)
@@ -492,3 +497,4 @@ check-equiv-self-test: $(FINAL_DB)
 # Views for chip integration
 include flow/views.mk
 include flow/pictures.mk
+include eco/eco.mk

@@ -17,26 +17,27 @@ $(VIEWS_DIR)/inputs.sha: $(FINAL_DB) $(FINAL_GDS) FORCE
 # One session a view. Each timing model is written with only its own corner's libraries loaded,
 # because with several corners in one session a fast model has been seen to take the slow clock-to-output.
 define view_session
-	@echo "view $(2)"
-	@VIEW=$(1) VIEW_FILE=$(@D)/$(2) STAGE_DB=$(FINAL_DB) $(3) $(PNR_RUN) flow/views.tcl > $(@D)/logs/$(2).log 2>&1 \
-		|| { tail -n 20 $(@D)/logs/$(2).log; exit 1; }
+	@echo "view $(3)"
+	@VIEW=$(2) VIEW_FILE=$(@D)/$(3) STAGE_DB=$(1)/$(DESIGN).odb $(4) $(PNR_RUN) flow/views.tcl > $(@D)/logs/$(3).log 2>&1 \
+		|| { tail -n 20 $(@D)/logs/$(3).log; exit 1; }
 endef
 
 # The kit's extraction rules hold one corner, so every corner gets the same RC: a copy of the final SPEF.
-$(VIEWS_DIR)/manifest.txt: $(VIEWS_DIR)/inputs.sha
+# The views of the final folder $(1), in the target's folder: $(call build_views,FINAL_FOLDER)
+define build_views
 	rm -rf $(addprefix $(@D)/,$(VIEW_FILES) logs) $@
 	mkdir -p $(@D)/logs
-	cp $(FINAL_GDS) $(FINAL_NETLIST) $(ESTIMATOR_ORDER) $(UCI_ENCODER_ORDER) $(@D)/
-	for corner in $(VIEW_CORNERS); do cp $(FINAL_SPEF) $(@D)/$(DESIGN)_$$corner.spef; done
-	$(call view_session,lef,$(DESIGN).lef)
-	$(call view_session,liberty,$(DESIGN)_ss.lib,CORNER=SS CORNER_LIBS='$(SLOW_LIBS)' VIEW_LIBRARY=$(DESIGN)_ss \
+	cp $(1)/$(DESIGN).gds $(1)/$(DESIGN).v $(ESTIMATOR_ORDER) $(UCI_ENCODER_ORDER) $(@D)/
+	for corner in $(VIEW_CORNERS); do cp $(1)/$(DESIGN).spef $(@D)/$(DESIGN)_$$corner.spef; done
+	$(call view_session,$(1),lef,$(DESIGN).lef)
+	$(call view_session,$(1),liberty,$(DESIGN)_ss.lib,CORNER=SS CORNER_LIBS='$(SLOW_LIBS)' VIEW_LIBRARY=$(DESIGN)_ss \
 		PARASITICS=$(@D)/$(DESIGN)_ss.spef MODE_SDC=$(VIEWS_SDC))
-	$(call view_session,liberty,$(DESIGN)_tt.lib,CORNER=TT CORNER_LIBS='$(TYPICAL_LIBS)' VIEW_LIBRARY=$(DESIGN)_tt \
+	$(call view_session,$(1),liberty,$(DESIGN)_tt.lib,CORNER=TT CORNER_LIBS='$(TYPICAL_LIBS)' VIEW_LIBRARY=$(DESIGN)_tt \
 		PARASITICS=$(@D)/$(DESIGN)_tt.spef MODE_SDC=$(VIEWS_SDC))
-	$(call view_session,liberty,$(DESIGN)_ff.lib,CORNER=FF CORNER_LIBS='$(FAST_LIBS)' VIEW_LIBRARY=$(DESIGN)_ff \
+	$(call view_session,$(1),liberty,$(DESIGN)_ff.lib,CORNER=FF CORNER_LIBS='$(FAST_LIBS)' VIEW_LIBRARY=$(DESIGN)_ff \
 		PARASITICS=$(@D)/$(DESIGN)_ff.spef MODE_SDC=$(VIEWS_SDC))
-	$(call view_session,sdc,$(DESIGN)_func.sdc,TYPICAL_LIBS='$(TYPICAL_LIBS)' PARASITICS=$(FINAL_SPEF) MODE_SDC=$(FUNC_SDC))
-	$(call view_session,sdc,$(DESIGN)_shift.sdc,TYPICAL_LIBS='$(TYPICAL_LIBS)' PARASITICS=$(FINAL_SPEF) MODE_SDC=$(SHIFT_SDC))
+	$(call view_session,$(1),sdc,$(DESIGN)_func.sdc,TYPICAL_LIBS='$(TYPICAL_LIBS)' PARASITICS=$(1)/$(DESIGN).spef MODE_SDC=$(FUNC_SDC))
+	$(call view_session,$(1),sdc,$(DESIGN)_shift.sdc,TYPICAL_LIBS='$(TYPICAL_LIBS)' PARASITICS=$(1)/$(DESIGN).spef MODE_SDC=$(SHIFT_SDC))
 	@cd $(@D) && { \
 		commit=$$(git -C $(CURDIR) rev-parse HEAD); \
 		if [ -n "$$(git -C $(CURDIR) status --porcelain)" ]; then commit="$$commit modified"; fi; \
@@ -47,6 +48,10 @@ $(VIEWS_DIR)/manifest.txt: $(VIEWS_DIR)/inputs.sha
 		done; } > $(@F).part
 	@mv $@.part $@
 	@cat $@
+endef
+
+$(VIEWS_DIR)/manifest.txt: $(VIEWS_DIR)/inputs.sha
+	$(call build_views,$(FINAL_DIR))
 
 # A whole sign-off compares the committed LEF and timing models with the ones built here
 signoff: $(VIEWS_DIR)/manifest.txt
