@@ -1,13 +1,16 @@
 #!/usr/bin/env bash
 # Equivalence of the final netlist with the RTL, scan held off
-# Usage: tools/own_equiv.sh [--self-test]; EQUIV_NETLIST, THREADS and BUDGET (seconds for each job) may be set.
+# Usage: tools/own_equiv.sh [--self-test]; EQUIV_NETLIST, EQUIV_DESIGN (the design file that lists the RTL),
+# EQUIV_OUT, THREADS and BUDGET (seconds for each job) may be set.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 netlist=${EQUIV_NETLIST:-build/flow/final/serpens_csi.v}
+design=${EQUIV_DESIGN:-design.json}
+out_dir=${EQUIV_OUT:-build/own/equiv}
 threads=${THREADS:-4}
 budget=${BUDGET:-3000}
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design")
 self_test=0
 case "${1:-}" in
   "") ;;
@@ -17,8 +20,8 @@ esac
 
 # eqcheck refuses a path through the build link and inputs in its own folder, so it runs in the
 # real folder with everything it reads one level below.
-mkdir -p build/own/equiv
-out=$(realpath build/own/equiv)
+mkdir -p "$out_dir"
+out=$(realpath "$out_dir")
 mkdir -p "$out/inputs"
 echo "eqcheck: $(eqcheck --version 2>&1 | head -n 1)"
 
@@ -33,8 +36,9 @@ fail() {
 # The proof runs from the RTL to this netlist, guided by the stages, and from this netlist to the
 # final one. stages=1 gives the same netlist as the flow's synthesis, byte for byte, and the stamp
 # redoes the run only when the RTL changes.
-make --no-print-directory SYNTH_OUT=build/own/equiv/synth SYNTH_OPTIONS=stages=1 \
-  build/own/equiv/synth/$top.v > "$out/synth_make.log" 2>&1 || fail "synthesis with stages"
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+make --no-print-directory SYNTH_OUT="$out_dir/synth" SYNTH_OPTIONS=stages=1 RTL_FILES="$files" \
+  "$out_dir/synth/$top.v" > "$out/synth_make.log" 2>&1 || fail "synthesis with stages"
 [ -s "$out/synth/stages/hints.lec" ] || fail "no stages in $out/synth/stages"
 
 # libraries, as synthesis reads them
@@ -52,7 +56,6 @@ for file in "${libraries[@]}"; do
 done
 
 # reference without the scan outputs
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 defines=()
 if [ -n "${LANES:-}" ]; then
   defines=(-D "SERPENS_LANES=$LANES")
@@ -66,7 +69,7 @@ gatesyn ref --top "$top" $(printf -- '--lib %s ' "${libraries[@]}") "${defines[@
 # the run, since the same setting would hide it.
 unexpected=$(grep -v -E '^(wire|memory|module|file|box) ' "$out/inputs/reference.findings" \
   | grep -v -E '^x (Const|Index) in ' \
-  | grep -v -E '^warning (the output scan_out is left out|rtl/eigen_engine.sv:[0-9]+: this read of (cov_rd|start_row) can pass the end)')
+  | grep -v -E '^warning (the output scan_out is left out|([^ ]*/)?rtl/eigen_engine.sv:[0-9]+: this read of (cov_rd|start_row) can pass the end)')
 if [ -n "$unexpected" ]; then
   echo "$unexpected" | head -n 20
   fail "reference findings beyond the known reads past an end"

@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
 # Scan shift through every chain of the final netlist, in four states
-# Usage: tools/own_scan_shift.sh [--cut-chain N]; SCAN_NETLIST, CHAIN_TABLE and SEED may be set.
+# Usage: tools/own_scan_shift.sh [--cut-chain N]; SCAN_NETLIST, CHAIN_TABLE, SCAN_DESIGN (the design file that
+# lists the RTL), SCAN_OUT and SEED may be set.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/own/scan_shift
+out=${SCAN_OUT:-build/own/scan_shift}
+design=${SCAN_DESIGN:-design.json}
 source_netlist=${SCAN_NETLIST:-build/flow/final/serpens_csi.v}
 source_chains=${CHAIN_TABLE:-build/flow/6_scan_stitch/chains.txt}
 seed=${SEED:-1}
@@ -86,7 +88,7 @@ awk '
 } > "$out/files.f"
 
 # bench lint on the RTL, since the sign-off bench runs in Verilator
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+rtl_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 if ! verilator --lint-only -Wall --timing --timescale 1ps/1ps $rtl_files sim/models/ICGx2_ASAP7_75t_L.v \
     sim/models/fakeram_256x128.v sim/models/fakeram7_64x256.v tests/own/scan_shift_tb.sv \
     --top-module scan_shift_tb > "$out/lint.log" 2>&1; then
