@@ -214,6 +214,11 @@ signoff-function-coverage:
 	signoff run signoff/$(DESIGN).toml --only coverage -j $(COVERAGE_CORES) $(FUNCTION_LAYOUT) \
 		--out $(SIGNOFF_DIR)/function-coverage
 
+# The bench of release 1.1 on the patched sources
+signoff-eco-function-bench: eco-src
+	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml --only lock,design,bench -j $(BENCH_CORES) $(FUNCTION_LAYOUT) \
+		-D eco=$(SIGNOFF_DIR)/function-no-layout --out $(SIGNOFF_DIR)/eco-function-bench
+
 signoff-early: early
 
 check-iteration-latency:
@@ -261,22 +266,26 @@ check-vt: $(DETAIL_DB)
 ci:
 	python3 scripts/checks.py
 
-.PHONY: signoff-function signoff-function-bench signoff-function-mutants signoff-function-coverage \
+.PHONY: signoff-function signoff-function-bench signoff-function-mutants signoff-function-coverage signoff-eco-function-bench \
 	signoff-early check-iteration-latency check-cfg-copy check-gate-idle check-gate-idle-self-test \
 	check-reset-xcheck check-accumulator-loops check-vt check-route ci signoff \
 	prove-survivors prove-survivors-self-test
 
-# Whole sign-off: every stage to GDS, the command on all of it, then the project's own checks.
-# Both verdicts are printed; the target passes only on SIGNOFF PASS and no failed own check.
+# Whole sign-off of both releases: every stage to GDS, the command on each design, then the project's
+# own checks. The verdicts are printed; the target passes only on SIGNOFF PASS for both and no failed
+# own check. The two runs take turns, since each needs most of the memory at a few cores.
 SIGNOFF_CORES ?= 3
+SIGNOFF_DESIGNS = $(DESIGN) $(DESIGN)_$(ECO_NAME)
 signoff: final gds routed-picture
 	@mkdir -p $(SIGNOFF_DIR)
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/whole $(SIGNOFF_ARGS) \
-		2>&1 | tee $(SIGNOFF_DIR)/whole.log || true
+	for design in $(SIGNOFF_DESIGNS); do \
+		signoff run signoff/$$design.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/whole-$$design $(SIGNOFF_ARGS) \
+			2>&1 | tee $(SIGNOFF_DIR)/whole-$$design.log || true; \
+	done
 	python3 scripts/checks.py --own 2>&1 | tee $(SIGNOFF_DIR)/own.log || true
-	@echo "sign-off:   $$(tail -n 1 $(SIGNOFF_DIR)/whole.log)"
+	@for design in $(SIGNOFF_DESIGNS); do echo "sign-off $$design: $$(tail -n 1 $(SIGNOFF_DIR)/whole-$$design.log)"; done
 	@echo "own checks: $$(tail -n 1 $(SIGNOFF_DIR)/own.log)"
-	@tail -n 1 $(SIGNOFF_DIR)/whole.log | grep -q '^SIGNOFF PASS'
+	@for design in $(SIGNOFF_DESIGNS); do tail -n 1 $(SIGNOFF_DIR)/whole-$$design.log | grep -q '^SIGNOFF PASS'; done
 	@tail -n 1 $(SIGNOFF_DIR)/own.log | grep -q ' 0 failed$$'
 
 # Release: the same run under the release bars, which leave nothing open and compare the figures
@@ -457,23 +466,28 @@ CLOCKS_DIR = $(FLOW_DIR)/clocks
 
 define clock_report
 	@echo "clock report, $(1) mode, $(2) corner"
-	@STAGE_DB=$(FINAL_DB) MODE_SDC=$(3) CORNER=$(2) CORNER_LIBS='$(4)' PARASITICS=$(FINAL_DIR)/$(DESIGN).spef \
-		REPORT=$(CLOCKS_DIR)/clocks_$(1)_$(2).txt $(PNR_RUN) flow/clock_report.tcl > $(CLOCKS_DIR)/clocks_$(1)_$(2).log 2>&1 \
-		|| { tail -n 20 $(CLOCKS_DIR)/clocks_$(1)_$(2).log; exit 1; }
+	@STAGE_DB=$(5)/$(DESIGN).odb MODE_SDC=$(3) CORNER=$(2) CORNER_LIBS='$(4)' PARASITICS=$(5)/$(DESIGN).spef \
+		REPORT=$(6)/clocks_$(1)_$(2).txt $(PNR_RUN) flow/clock_report.tcl > $(6)/clocks_$(1)_$(2).log 2>&1 \
+		|| { tail -n 20 $(6)/clocks_$(1)_$(2).log; exit 1; }
+endef
+
+# The clock check of the final folder $(1), with its reports in $(2): $(call clock_checks,FINAL,REPORTS)
+define clock_checks
+	mkdir -p $(2)
+	rm -f $(2)/clocks_*.txt
+	$(call clock_report,func,slow,$(FUNC_SDC),$(SLOW_LIBS),$(1),$(2))
+	$(call clock_report,func,typical,$(FUNC_SDC),$(TYPICAL_LIBS),$(1),$(2))
+	$(call clock_report,func,fast,$(FUNC_SDC),$(FAST_LIBS),$(1),$(2))
+	$(call clock_report,shift,slow,$(SHIFT_SDC),$(SLOW_LIBS),$(1),$(2))
+	$(call clock_report,shift,typical,$(SHIFT_SDC),$(TYPICAL_LIBS),$(1),$(2))
+	$(call clock_report,shift,fast,$(SHIFT_SDC),$(FAST_LIBS),$(1),$(2))
+	python3 scripts/clock_summary.py --reports $(2) --skew-limit $(CLOCK_SKEW_LIMIT) \
+		--slew-limit $(CLOCK_SLEW_LIMIT) --port-offset-pct $(PORT_OFFSET_PCT) \
+		--port-offset-limit $(PORT_OFFSET_LIMIT) | tee $(2)/summary.txt
 endef
 
 check-clocks: $(FINAL_DB)
-	mkdir -p $(CLOCKS_DIR)
-	rm -f $(CLOCKS_DIR)/clocks_*.txt
-	$(call clock_report,func,slow,$(FUNC_SDC),$(SLOW_LIBS))
-	$(call clock_report,func,typical,$(FUNC_SDC),$(TYPICAL_LIBS))
-	$(call clock_report,func,fast,$(FUNC_SDC),$(FAST_LIBS))
-	$(call clock_report,shift,slow,$(SHIFT_SDC),$(SLOW_LIBS))
-	$(call clock_report,shift,typical,$(SHIFT_SDC),$(TYPICAL_LIBS))
-	$(call clock_report,shift,fast,$(SHIFT_SDC),$(FAST_LIBS))
-	python3 scripts/clock_summary.py --reports $(CLOCKS_DIR) --skew-limit $(CLOCK_SKEW_LIMIT) \
-		--slew-limit $(CLOCK_SLEW_LIMIT) --port-offset-pct $(PORT_OFFSET_PCT) \
-		--port-offset-limit $(PORT_OFFSET_LIMIT) | tee $(CLOCKS_DIR)/summary.txt
+	$(call clock_checks,$(FINAL_DIR),$(CLOCKS_DIR))
 
 .PHONY: check-clocks
 

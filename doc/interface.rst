@@ -263,7 +263,7 @@ All registers are 32 bits wide, in the APB domain, and decoded on
      - ``STATUS``
      - RO
      - 0x00000000
-     - bit 0 ``BUSY``
+     - bit 0 ``BUSY``, bit 1 ``IRQ``
    * - 0x00C
      - ``INT_STATUS``
      - RW1C
@@ -277,8 +277,8 @@ All registers are 32 bits wide, in the APB domain, and decoded on
    * - 0x014
      - ``ID``
      - RO
-     - 0x53430100
-     - block identification
+     - 0x53430101
+     - block identification, bits 7:0 the metal revision
    * - 0x018
      - ``REPORTS``
      - RO
@@ -289,6 +289,27 @@ Unused bits read 0 and ignore writes. The reset value of ``CFG`` is a full
 report: P = 32, d = 1, S = 19, rank 2, 8 iterations.
 
 ``irq`` is the OR of ``INT_STATUS & INT_ENABLE``, registered on ``apb_clk``.
+``STATUS.IRQ`` reads that register, so a read returns the level that ``irq``
+had in the setup phase of the access, and a driver that polls ``STATUS`` sees
+a pending, enabled interrupt in one read.
+
+The register map above is that of release 1.1. Release 1.0 differs in two
+fields, both changed in the metal layers alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - release 1.0
+     - release 1.1
+   * - ``ID`` bits 7:0, metal revision
+     - 0x00 (``ID`` reads 0x53430100)
+     - 0x01 (``ID`` reads 0x53430101)
+   * - ``STATUS`` bit 1, ``IRQ``
+     - reads 0
+     - reads the ``irq`` register
+
+Software can tell the two releases apart by the low byte of ``ID``.
 
 ``BUSY`` is high from the cycle in which the core copies the configuration to
 the one in which the UCI encoder takes ``rpt_last``, seen through a

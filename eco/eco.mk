@@ -92,3 +92,44 @@ eco-route: $(ECO_ROUTED)
 eco-final: $(ECO_FINAL_DB)
 eco-gds: $(ECO_FINAL_GDS)
 eco-views: $(ECO_VIEWS_DIR)/manifest.txt
+
+# Own checks of the 1.1 layout, as for 1.0: the router's count and slack, clocks, views, scan shift,
+# and equivalence with the patched RTL
+ECO_CHECK_DIR = $(ECO_DIR)/check
+
+eco-check-route: $(ECO_FINAL_DB)
+	python3 scripts/route_check.py --route-log $(ECO_ROUTE_DIR)/log.txt --reports $(ECO_FINAL_DIR)
+
+eco-check-clocks: $(ECO_FINAL_DB)
+	$(call clock_checks,$(ECO_FINAL_DIR),$(ECO_DIR)/clocks)
+
+eco-check-views: $(ECO_VIEWS_DIR)/manifest.txt
+	mkdir -p $(ECO_CHECK_DIR)
+	python3 scripts/check_views.py --views $(ECO_VIEWS_DIR) --def $(ECO_FINAL_DIR)/$(DESIGN).def --design $(DESIGN) \
+		--settings flow/config.mk 2>&1 | tee $(ECO_CHECK_DIR)/check_views.txt
+
+eco-check-scan-shift: $(ECO_FINAL_DB) $(ECO_SRC)/done
+	SCAN_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v CHAIN_TABLE=$(STITCH_DIR)/chains.txt SCAN_DESIGN=eco/design.json \
+		SCAN_OUT=build/own/$(ECO_NAME)/scan_shift bash tools/own_scan_shift.sh
+
+eco-check-equiv: $(ECO_FINAL_DB) $(ECO_SRC)/done
+	EQUIV_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v EQUIV_DESIGN=eco/design.json EQUIV_OUT=build/own/$(ECO_NAME)/equiv \
+		bash tools/own_equiv.sh
+
+.PHONY: eco-check-route eco-check-clocks eco-check-views eco-check-scan-shift eco-check-equiv
+
+# A whole sign-off judges release 1.1 too
+signoff: $(ECO_FINAL_GDS) $(ECO_VIEWS_DIR)/manifest.txt
+
+# Layers of the GDS that differ from release 1.0, for the run record
+eco-masks: $(ECO_FINAL_GDS) $(FINAL_GDS)
+	$(PYTHON_EXE) eco/mask_diff.py --before $(FINAL_GDS) --after $(ECO_FINAL_GDS) --top $(DESIGN) --tech $(TECH_LYT) \
+		--out $(ECO_FINAL_DIR)/masks.tsv
+
+.PHONY: eco-masks
+
+# How far the views of release 1.1 lie from the committed ones of 1.0, for the integration notes
+eco-views-diff: $(ECO_VIEWS_DIR)/manifest.txt
+	python3 eco/compare_views.py --before views --after $(ECO_VIEWS_DIR) --design $(DESIGN) --out $(ECO_VIEWS_DIR)/compared.txt
+
+.PHONY: eco-views-diff
