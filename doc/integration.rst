@@ -67,6 +67,65 @@ The kit's extraction rules hold one corner, so the three parasitics files carry
 the same RC. Chip-level flat timing reads the netlist, one of them and the SDC
 of the mode.
 
+Release 1.1
+-----------
+
+Release 1.1 is a metal-only change of release 1.0: ``ID`` reads 0x53430101,
+its low byte being the metal revision, and ``STATUS`` bit 1 reads the
+register that drives ``irq`` (:doc:`interface` gives both fields in each
+release). Every other bit, register, port and pin is as in 1.0. The logic is
+made of eight spare gates, rewired in the metal layers, and no cell was added,
+removed, moved or resized (:doc:`physical_design` describes the change, and
+``runs/eco-01.rst`` is its record).
+
+.. list-table:: What release 1.1 changes
+   :header-rows: 1
+
+   * - item
+     - release 1.1 against 1.0
+   * - masks
+     - M1, V1, M2, V2, M3, V3 and M4 changed; the base layers, V4 and
+       M5 to M9 are unchanged (M1 only in the landing pads of new V1 vias)
+   * - spare gates used
+     - 8 of 1,296: ``spare_0_1_NOR2x1_0``, ``_3`` and ``_6``,
+       ``spare_0_1_NAND2x1_4``, ``spare_0_2_INVx2_6`` and ``_7``,
+       ``spare_0_2_NAND2x1_6``, ``spare_0_2_AO22x1_0``
+   * - spare gates left
+     - 1,288, with every cluster but 0,1 and 0,2 complete; cluster 0,1 keeps
+       5 of its 8 ``NOR2x1`` and 7 ``NAND2x1``, cluster 0,2 keeps 6
+       ``INVx2``, 7 ``NAND2x1`` and 2 ``AO22x1``
+   * - nets
+     - 23 routed again on M2 to M4, eight of them new; no other net changed
+
+The chip takes the views of release 1.1 from ``views/eco1/`` and from the
+``eco1/views`` folder of the flow, which ``make views`` builds beside 1.0's.
+The LEF is equal to 1.0's. The timing models differ only in the APB
+address and ``irq`` arcs, by amounts that the 10 ns APB period absorbs:
+
+.. list-table:: Timing models of release 1.1 against 1.0, at the smallest slew and load
+   :header-rows: 1
+
+   * - arc
+     - SS
+     - TT
+     - FF
+   * - setup of ``apb_paddr[11:2]``
+     - +94.4 to +104.6 ps
+     - +64.9 to +75.2 ps
+     - +46.5 to +57.6 ps
+   * - clock-to-output of ``irq``
+     - +17.2 ps
+     - +11.3 ps
+     - +7.8 ps
+   * - every other arc of the 76 to 87 pins that differ
+     - under 1 ps
+     - under 1 ps
+     - under 1 ps
+
+The address setup grows because every address bit now reaches
+``prdata[0]`` or ``prdata[1]`` through the spare gates, whose clusters lie 20
+to 40 um from the register file, and ``irq`` drives one more gate. The netlist, parasitics and GDS of 1.1 replace 1.0's as a whole.
+
 Neighbours and pins
 -------------------
 
@@ -277,9 +336,11 @@ Margins
 
 The block is timed with 22 ps of setup and 8 ps of hold uncertainty on every
 clock, cell and net delays derated by 5% either way, and the SRAMs' own delays
-by 10%. A block's hold has been read 4 to 6 ps worse in chip-level flat timing
-than in the block's own run, so the block must keep at least +10 ps of hold at
-FF. The final layout of flow-14 keeps +13.6 ps at FF in both modes, on a scan
+by 10%. The block keeps at least +10 ps of hold at FF for the chip's own
+timing of it. The notes of the sign-off command (*closing: tool traps between
+a stock flow and sign-off*, section "asap7, at 20,000 cells and more") report
+hold inside a block 4 to 6 ps worse in flat timing at a top than in the block's
+own run, which this margin covers. The final layout of flow-14 keeps +13.6 ps at FF in both modes, on a scan
 link inside the quantizer, and +16.5 ps at its tightest SRAM input (write data
 of ``u_ingress.banks[0]``). Its worst setup slack is +36.8 ps at SS. These are
 the flow's final reports, timed by OpenROAD on the extraction that sign-off

@@ -477,8 +477,10 @@ Both modes carry the same margins, and every corner is timed with them.
      - the macros have a typical view only, read at every corner
    * - hold left for the chip
      - at least +10 ps at FF in sign-off
-     - a block's hold has been read 4 to 6 ps worse in chip-level flat timing
-       than in the block's own run
+     - the hold that the block keeps for the chip's own timing of it; the
+       sign-off command's notes (*closing: tool traps between a stock flow
+       and sign-off*, section "asap7, at 20,000 cells and more") report hold
+       inside a block 4 to 6 ps worse in flat timing at a top
 
 The repairs behind the clock tree aim hold at ``HOLD_MARGIN`` above zero at
 FF, in functional and then in shift mode. The routed layout reads a few ps
@@ -608,3 +610,46 @@ with its clock tied would be an unclocked endpoint.
      - 177.89, 17.80
      - 229.18, 15.51
      - 278.53, 26.15
+
+Metal-only changes
+------------------
+
+Once a release has gone to the chip, its base layers are fixed, and a change
+of function is made in the metal layers with the spare gates. Release 1.1 is
+the first such change (see :doc:`interface` for the two fields it changes).
+Its RTL and testbench changes are patches in ``eco/``, which ``make`` applies
+to copies in the build folder, so the 1.0 sources, constraints and flow stay
+as they are and still rebuild the 1.0 layout.
+
+The change is made on the routed 1.0 database by ``eco/eco.tcl``. It finds
+the read multiplexers of ``prdata[0]`` and ``prdata[1]`` by tracing back from
+those registers, and takes the inputs it needs from nets that are routed on M4
+or below, since a net that gains a load is routed again. Where a term of the
+logic runs higher (the ID select and the OR4 of address bits in the STATUS
+select run on M5), the script taps the inverter's input or rebuilds the term
+from its inputs. Each new gate is the free spare of its kind nearest to the
+pins it connects, and every connection it makes is logged.
+
+.. list-table:: Logic of release 1.1 in spare gates
+   :header-rows: 1
+
+   * - field
+     - new read value
+     - spare gates
+   * - ``ID`` bit 0
+     - bit 0's read value OR the ID select
+     - ``INVx2``, ``NAND2x1`` (cluster 0,2)
+   * - ``STATUS`` bit 1
+     - bit 1's read value OR (STATUS select AND ``irq``)
+     - ``NOR2x1`` x 3, ``NAND2x1`` (cluster 0,1), ``INVx2``, ``AO22x1``
+       (cluster 0,2)
+
+The router, asked to route only the touched nets, still moves the wires of
+their neighbours to make way, on any layer. The first attempt, in place,
+moved five other nets, three of them on M5 to M7. The script therefore holds
+every other net with wire within 10 um of the touched pins (``ECO_HOLD_MARGIN``)
+as special wiring, shape for shape, routes the touched nets alone from M2 to
+M4 (``ECO_TOP_LAYER``), and ``eco/splice.py`` copies their new wiring into the
+DEF written before the hold. ``eco/finish.tcl`` reads the spliced DEF, checks
+the wiring and the routing rules, and writes the database, DEF and netlist.
+The final parasitics, reports, GDS and views are made as for 1.0.

@@ -119,7 +119,7 @@ eco-check-equiv: $(ECO_FINAL_DB) $(ECO_SRC)/done
 .PHONY: eco-check-route eco-check-clocks eco-check-views eco-check-scan-shift eco-check-equiv
 
 # A whole sign-off judges release 1.1 too
-signoff: $(ECO_FINAL_GDS) $(ECO_VIEWS_DIR)/manifest.txt
+signoff: $(ECO_SYNTH_NETLIST) $(ECO_FINAL_GDS) $(ECO_VIEWS_DIR)/manifest.txt
 
 # Layers of the GDS that differ from release 1.0, for the run record
 eco-masks: $(ECO_FINAL_GDS) $(FINAL_GDS)
