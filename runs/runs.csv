@@ -33,3 +33,6 @@ signoff-07,2026-12-24,6c44fce,make release,36.8,0,13.6,0,0,38050,124940,"release
 signoff-08,2026-12-24,6d8a3b4,make release,36.8,0,13.6,0,0,38050,124940,"release run rel2 on a fresh clone, release 1.0: SIGNOFF PASS under --release, 30 passed; own checks 12 passed; flow-15 rebuilt exactly; 62 min 15 s"
 ci-03,2026-12-24,0bbf5f9,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, beside the survivor proofs on 2 cores: 18 passed, 0 failed in 22 min 27 s; route 563 s, mutants 521 s, early 324 s, accumulator loops 227 s"
 proofs-01,2026-12-24,0bbf5f9,survivor proofs,,,,,,,,"PROOF_TIMEOUT=1800 make prove-survivors: M101 and M104 proved equivalent, M105 undecided (base case 3 cycles at the time-out); SURVIVOR PROOFS FAIL; self-test passes (counterexamples at cycles 7 and 119)"
+eco-01,2026-12-24,190de96,eco,36.8,0,13.6,,0,38050,124940,"release 1.1 change on flow-15's routed database: 8 spare gates, 23 nets rerouted on M2 to M4 with 15,564 nets held, 0 router violations; first in-place attempt moved 5 neighbours, 3 on M5 to M7"
+signoff-09,2026-12-24,190de96,signoff eco1 --only logic timing layout decks --record,36.8,0,13.6,0,0,38050,124940,"run eco1-rec1 on the 1.1 layout: 22 passed (frozen 16 of 16, equiv, rtl, drc, lvs, slack), 13 figures recorded; 42 min at -j 7"
+signoff-10,2026-12-24,190de96,signoff eco1 --only bench placement frozen goals --record,,,,,,,,"runs eco1-rec2 and eco1-rec3: bench 16 of 16 (12 runs), goals 6 of 6 (0 cells added, removed, moved, resized), bench and goal figures recorded"
