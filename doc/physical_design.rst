@@ -653,3 +653,11 @@ M4 (``ECO_TOP_LAYER``), and ``eco/splice.py`` copies their new wiring into the
 DEF written before the hold. ``eco/finish.tcl`` reads the spliced DEF, checks
 the wiring and the routing rules, and writes the database, DEF and netlist.
 The final parasitics, reports, GDS and views are made as for 1.0.
+
+.. figure:: images/eco1.png
+   :width: 45%
+
+   The west edge of release 1.1 from y = 40 to 140 um (``make eco-picture``),
+   with the 23 touched nets highlighted: the APB register file along the edge,
+   spare cluster 0,1 at the lower end of the new wires and cluster 0,2 at the
+   upper end.

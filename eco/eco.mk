@@ -133,3 +133,15 @@ eco-views-diff: $(ECO_VIEWS_DIR)/manifest.txt
 	python3 eco/compare_views.py --before views --after $(ECO_VIEWS_DIR) --design $(DESIGN) --out $(ECO_VIEWS_DIR)/compared.txt
 
 .PHONY: eco-views-diff
+
+# Picture of the change's region, the touched nets highlighted
+ECO_PICTURE = doc/images/eco1.png
+ECO_PICTURE_AREA = 0 40 45 140
+
+eco-picture: $(ECO_FINAL_DB)
+	QT_QPA_PLATFORM=offscreen ECO_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def TOUCHED_NETS=$(ECO_ROUTE_DIR)/touched_nets.txt \
+		PICTURE_AREA='$(ECO_PICTURE_AREA)' PICTURE=$(ECO_PICTURE) \
+		$(OPENROAD) -gui -no_init -no_splash eco/picture.tcl 2>&1 | tee $(ECO_DIR)/picture_log.txt
+	test -s $(ECO_PICTURE)
+
+.PHONY: eco-picture
