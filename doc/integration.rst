@@ -83,7 +83,7 @@ removed, moved or resized (:doc:`physical_design` describes the change, and
 
    * - item
      - release 1.1 against 1.0
-   * - masks
+   * - masks (``make eco-masks``)
      - M1, V1, M2, V2, M3, V3 and M4 changed; the base layers, V4 and
        M5 to M9 are unchanged (M1 only in the landing pads of new V1 vias)
    * - spare gates used
@@ -102,7 +102,7 @@ The chip takes the views of release 1.1 from ``views/eco1/`` and from the
 The LEF is equal to 1.0's. The timing models differ only in the APB
 address and ``irq`` arcs, by amounts that the 10 ns APB period absorbs:
 
-.. list-table:: Timing models of release 1.1 against 1.0, at the smallest slew and load
+.. list-table:: Timing models of release 1.1 against 1.0, at the smallest slew and load (``make eco-views-diff``, ECO run eco1)
    :header-rows: 1
 
    * - arc
