@@ -36,3 +36,5 @@ proofs-01,2026-12-24,0bbf5f9,survivor proofs,,,,,,,,"PROOF_TIMEOUT=1800 make pro
 eco-01,2026-12-24,190de96,eco,36.8,0,13.6,,0,38050,124940,"release 1.1 change on flow-15's routed database: 8 spare gates, 23 nets rerouted on M2 to M4 with 15,564 nets held, 0 router violations; first in-place attempt moved 5 neighbours, 3 on M5 to M7"
 signoff-09,2026-12-24,190de96,signoff eco1 --only logic timing layout decks --record,36.8,0,13.6,0,0,38050,124940,"run eco1-rec1 on the 1.1 layout: 22 passed (frozen 16 of 16, equiv, rtl, drc, lvs, slack), 13 figures recorded; 42 min at -j 7"
 signoff-10,2026-12-24,190de96,signoff eco1 --only bench placement frozen goals --record,,,,,,,,"runs eco1-rec2 and eco1-rec3: bench 16 of 16 (12 runs), goals 6 of 6 (0 cells added, removed, moved, resized), bench and goal figures recorded"
+ci-04,2026-12-25,190de96,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, beside release run rel3's build: 24 passed, 0 failed in 30 min 14 s; route 595 s, mutants 501 s, eco-route 412 s, early 277 s"
+signoff-11,2026-12-25,9b3c2c2,make release,36.8,0,13.6,0,0,38050,124940,"release run rel3 on a fresh clone, releases 1.0 and 1.1: SIGNOFF PASS under --release for both (30 and 31 passed, record 18 of 18 each, frozen 16 of 16); own checks 17 passed; both layouts rebuilt byte-equal; 115 min 44 s"
