@@ -290,8 +290,9 @@ report: P = 32, d = 1, S = 19, rank 2, 8 iterations.
 
 ``irq`` is the OR of ``INT_STATUS & INT_ENABLE``, registered on ``apb_clk``.
 ``STATUS.IRQ`` reads that register, so a read returns the level that ``irq``
-had in the setup phase of the access, and a driver that polls ``STATUS`` sees
-a pending, enabled interrupt in one read.
+had in the cycle in which the block took the access: the setup phase, or the
+last wait cycle of an access that waits out the 4 cycles after an APB reset.
+A driver that polls ``STATUS`` sees a pending, enabled interrupt in one read.
 
 The register map above is that of release 1.1. Release 1.0 differs in two
 fields, both changed in the metal layers alone:
