@@ -98,3 +98,6 @@ its final reports, GDS and route check 412 s, clocks 27 s, views 5 s, scan
 shift 6 s, equivalence 57 s) and 36 s for its bench. The commits after
 190de96 add the 1.1 views under ``views/eco1/``, run records, documents and a
 picture, none of which CI reads.
+
+CI run 187b7e7, on the commit that records this run, alone on the machine:
+24 passed, 0 failed, in 28 min 0 s.

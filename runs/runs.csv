@@ -38,3 +38,4 @@ signoff-09,2026-12-24,190de96,signoff eco1 --only logic timing layout decks --re
 signoff-10,2026-12-24,190de96,signoff eco1 --only bench placement frozen goals --record,,,,,,,,"runs eco1-rec2 and eco1-rec3: bench 16 of 16 (12 runs), goals 6 of 6 (0 cells added, removed, moved, resized), bench and goal figures recorded"
 ci-04,2026-12-25,190de96,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, beside release run rel3's build: 24 passed, 0 failed in 30 min 14 s; route 595 s, mutants 501 s, eco-route 412 s, early 277 s"
 signoff-11,2026-12-25,9b3c2c2,make release,36.8,0,13.6,0,0,38050,124940,"release run rel3 on a fresh clone, releases 1.0 and 1.1: SIGNOFF PASS under --release for both (30 and 31 passed, record 18 of 18 each, frozen 16 of 16); own checks 17 passed; both layouts rebuilt byte-equal; 115 min 44 s"
+ci-05,2026-12-25,187b7e7,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, alone on the machine: 24 passed, 0 failed in 28 min 0 s"

@@ -54,7 +54,7 @@ SIGNOFF_ARGS=--record` on the same layout (excerpts in
 `runs/signoff-03-closure.rst`). The 1.1 figures were recorded by sign-off runs
 eco1-rec1 to eco1-rec3 (`runs/eco-01.rst`). "Own checks" are the project's
 scripts on the same layouts, run by the same `make release`. Runs flow-11 to
-flow-15 are in `runs/flow-11-closure.rst`. "CI run 190de96" is `.ci/run` on a
+flow-15 are in `runs/flow-11-closure.rst`. "CI run 187b7e7" is `.ci/run` on a
 clean checkout of that commit with an empty HOME.
 
 | target | specification | release 1.0 | release 1.1 | run |
@@ -80,7 +80,7 @@ clean checkout of that commit with an empty HOME.
 | bench, mutants | every run passes; 85% of 30 and 70% of 20 | 11 runs pass; 29 of 30 and 17 of 20; of the four survivors, two proved equivalent, one caught by `check-gate-idle`, one open | 12 runs pass (new run `status_irq`); 29 of 30 and 17 of 20, the same survivors | release run rel3, `make prove-survivors` |
 | clock gating | gates closed when their units are idle | every gate closes 8 cycles after its last phase (check bound 10) | the same RTL | own checks (`check-gate-idle`) |
 | coverage | 90% of lines and branches | 99.4% lines, 98.6% branches | 99.4% lines, 98.6% branches | release run rel3 |
-| landing checks | `.ci/run` passes within 180 minutes, aim 30; with 1.1, within 40 | | 24 passed, 0 failed, 30 min 14 s (beside release run rel3's build) | CI run 190de96 |
+| landing checks | `.ci/run` passes within 180 minutes, aim 30; with 1.1, within 40 | | 24 passed, 0 failed, 28 min 0 s | CI run 187b7e7 |
 
 At 8 lanes, the same RTL takes 10,673 cycles for a full report (limit
 12,000) and 13 cycles an iteration (limit 14); the first synthesis at 8 lanes
