@@ -68,7 +68,8 @@
       "+test=reset_apb",
       "+test=reset_min",
       "+test=reset_offsets",
-      "+test=cfg_copy"
+      "+test=cfg_copy",
+      "+test=status_irq"
     ]
   },
   "spec": "doc/specification.rst",
