@@ -9,6 +9,9 @@
 // cycle it appears.
 module est_ingress (
   input  logic         clk,
+  input  logic         core_clk,
+  input  logic         clock_enable,
+  input  logic         test_enable,
   input  logic         rst,
   input  logic         rst_timed,
 
@@ -133,12 +136,16 @@ module est_ingress (
 
   for (genvar b = 0; b < BANKS; b++) begin : banks
     sram_256x128 u_bank (
-      .clk  (clk),
-      .ce   (bank_ce[b]),
-      .we   (bank_we),
-      .addr (bank_addr),
-      .wd   (word_data),
-      .rd   (bank_rd[b])
+      .clk          (core_clk),
+      .reg_clk      (clk),
+      .rst          (rst),
+      .clock_enable (clock_enable),
+      .test_enable  (test_enable),
+      .ce           (bank_ce[b]),
+      .we           (bank_we),
+      .addr         (bank_addr),
+      .wd           (word_data),
+      .rd           (bank_rd[b])
     );
   end
 

@@ -326,12 +326,16 @@ module serpens_csi
 
   for (genvar b = 0; b < 3; b++) begin : gen_cov_bank
     sram_64x256 u_cov_bank (
-      .clk  (clk_cov_banks),
-      .ce   (cov_bank_ce[b] | eigen_bank_ce[b]),
-      .we   (cov_bank_we[b] | eigen_bank_we[b]),
-      .addr (cov_bank_addr[b] | eigen_bank_addr[b]),
-      .wd   (cov_bank_wd[b] | eigen_bank_wd[b]),
-      .rd   (cov_rd[b])
+      .clk          (clk),
+      .reg_clk      (clk_cov_banks),
+      .rst          (rst),
+      .clock_enable (gate_cov_banks),
+      .test_enable  (scan_en),
+      .ce           (cov_bank_ce[b] | eigen_bank_ce[b]),
+      .we           (cov_bank_we[b] | eigen_bank_we[b]),
+      .addr         (cov_bank_addr[b] | eigen_bank_addr[b]),
+      .wd           (cov_bank_wd[b] | eigen_bank_wd[b]),
+      .rd           (cov_rd[b])
     );
   end
 
@@ -345,12 +349,16 @@ module serpens_csi
   logic [255:0] coef_rd;
 
   sram_64x256 u_coef_bank (
-    .clk  (clk_coef_bank),
-    .ce   (eigen_coef_ce | quant_coef_ce),
-    .we   (eigen_coef_we),
-    .addr (eigen_coef_addr | quant_coef_addr),
-    .wd   (eigen_coef_wd),
-    .rd   (coef_rd)
+    .clk          (clk),
+    .reg_clk      (clk_coef_bank),
+    .rst          (rst),
+    .clock_enable (gate_coef_bank),
+    .test_enable  (scan_en),
+    .ce           (eigen_coef_ce | quant_coef_ce),
+    .we           (eigen_coef_we),
+    .addr         (eigen_coef_addr | quant_coef_addr),
+    .wd           (eigen_coef_wd),
+    .rd           (coef_rd)
   );
 
   // ingest
@@ -368,6 +376,9 @@ module serpens_csi
 
   est_ingress u_ingress (
     .clk          (clk_ingress),
+    .core_clk     (clk),
+    .clock_enable (gate_ingress),
+    .test_enable  (scan_en),
     .rst          (rst),
     .rst_timed    (rst_timed),
     .ingest_start (ingest_start),
