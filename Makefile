@@ -244,6 +244,23 @@ check-gate-idle-self-test:
 		&& grep -q 'still open' $(GATE_IDLE_MUTANT)/run.log; then \
 		echo "GATE IDLE SELF-TEST PASS the stuck linger count fails the check"; \
 	else echo "GATE IDLE SELF-TEST FAIL the stuck linger count passes the check or fails for another reason"; exit 1; fi
+	$(MAKE) --no-print-directory check-gate-idle-macro-self-test
+
+# A copy of the estimate bank whose macro gate is always enabled: the macro probe must see edges
+# outside the access cycles, and the gate probe edges while the core is idle.
+GATE_IDLE_MACRO_MUTANT = build/gate_idle/self_test_macro
+check-gate-idle-macro-self-test:
+	mkdir -p $(GATE_IDLE_MACRO_MUTANT)/rtl
+	sed "s/\.enable      (ce & clock_enable),/.enable      (1'b1),/" rtl/sram_256x128.sv > $(GATE_IDLE_MACRO_MUTANT)/rtl/sram_256x128.sv
+	@changed=$$(diff rtl/sram_256x128.sv $(GATE_IDLE_MACRO_MUTANT)/rtl/sram_256x128.sv | grep -c '^>' || true); \
+	if [ "$$changed" -ne 1 ]; then echo "GATE IDLE SELF-TEST FAIL the macro mutation changed $$changed lines"; exit 1; fi
+	@status=0; GATE_IDLE_RTL_PATCH=$(GATE_IDLE_MACRO_MUTANT)/rtl GATE_IDLE_OUT=$(GATE_IDLE_MACRO_MUTANT)/run \
+		bash tools/own_gate_idle.sh > $(GATE_IDLE_MACRO_MUTANT)/run.log 2>&1 || status=$$?; cat $(GATE_IDLE_MACRO_MUTANT)/run.log; \
+	if [ "$$status" -ne 0 ] && grep -q '^GATE IDLE FAIL' $(GATE_IDLE_MACRO_MUTANT)/run.log \
+		&& grep -q 'macros clocked outside their access cycles' $(GATE_IDLE_MACRO_MUTANT)/run.log \
+		&& grep -q 'open while idle' $(GATE_IDLE_MACRO_MUTANT)/run.log; then \
+		echo "GATE IDLE SELF-TEST PASS the always-enabled macro gate fails the check"; \
+	else echo "GATE IDLE SELF-TEST FAIL the always-enabled macro gate passes the check or fails for another reason"; exit 1; fi
 
 check-reset-xcheck:
 	bash tools/own_reset_xcheck.sh
@@ -262,13 +279,18 @@ check-accumulator-loops: $(NETLIST)
 check-vt: $(DETAIL_DB)
 	python3 scripts/vt_share.py $(PLACED_DEF)
 
+# Hold cells of the final netlist as it stands, so make final first. It builds nothing, and can read
+# another run's netlist (FLOW_DIR=build/flow5 for release 1.0).
+check-hold-buffers:
+	python3 scripts/hold_buffers.py $(FLOW_DIR)/final/$(DESIGN).v --limit $(HOLD_BUFFER_LIMIT)
+
 # the landing checks, side by side in the lanes of scripts/checks.py
 ci:
 	python3 scripts/checks.py
 
 .PHONY: signoff-function signoff-function-bench signoff-function-mutants signoff-function-coverage signoff-eco-function-bench \
-	signoff-early check-iteration-latency check-cfg-copy check-gate-idle check-gate-idle-self-test \
-	check-reset-xcheck check-accumulator-loops check-vt check-route ci signoff \
+	signoff-early check-iteration-latency check-cfg-copy check-gate-idle check-gate-idle-self-test check-gate-idle-macro-self-test \
+	check-reset-xcheck check-accumulator-loops check-vt check-hold-buffers check-route ci signoff \
 	prove-survivors prove-survivors-self-test
 
 # Whole sign-off of both releases: every stage to GDS, the command on each design, then the project's

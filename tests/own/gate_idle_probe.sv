@@ -1,7 +1,9 @@
 // Checks that the core's clock gates close once their phases are done, bound into csi_ctrl
 `timescale 1ns/1ps
 
-module gate_idle_probe (
+module gate_idle_probe
+  import gate_probe_pkg::*;
+(
   input logic       clk,
   input logic       rst,
   input logic [4:0] phase_start,
@@ -89,6 +91,7 @@ module gate_idle_probe (
     violations = 0;
     known = 1'b0;
     rst_last = 1'b1;
+    core_idle = 1'b0;
   end
 
   // Sampled half a cycle after each edge, so that the enables show what that
@@ -179,6 +182,9 @@ module gate_idle_probe (
       if (phase_done != '0) idle_cycles = 0;
       running = (running | phase_start) & ~phase_done;
     end
+
+    // what clock_gate_probe holds every gate to
+    core_idle = known && rst === 1'b0 && running == '0 && phase_start == '0 && idle_cycles > CLOSE_LIMIT;
   end
 
   final begin

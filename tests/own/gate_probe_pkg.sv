@@ -1,0 +1,11 @@
+// State shared by the clock-gate probes
+package gate_probe_pkg;
+
+  // set by gate_idle_probe: the core has been idle longer than a gate may linger
+  bit core_idle;
+
+  // gates and macros that the probes found
+  int gates;
+  int macros;
+
+endpackage
