@@ -37,7 +37,7 @@ if [ -n "$patch" ]; then
 fi
 
 # lint, as the sign-off bench runs in Verilator
-if ! verilator --lint-only -Wall --timing --timescale 1ns/1ps $defines -f "$list" --top-module serpens_csi_tb \
+if ! verilator --lint-only -Wall --timing --timescale 1ns/1ps $defines tests/own/bench_lint.vlt -f "$list" --top-module serpens_csi_tb \
     > "$out/lint.log" 2>&1; then
   tail -n 20 "$out/lint.log"
   problems+=("lint")
