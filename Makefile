@@ -214,11 +214,6 @@ signoff-function-coverage:
 	signoff run signoff/$(DESIGN).toml --only coverage -j $(COVERAGE_CORES) $(FUNCTION_LAYOUT) \
 		--out $(SIGNOFF_DIR)/function-coverage
 
-# The bench of release 1.1 on the patched sources
-signoff-eco-function-bench: eco-src
-	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml --only lock,design,bench -j $(BENCH_CORES) $(FUNCTION_LAYOUT) \
-		-D eco=$(SIGNOFF_DIR)/function-no-layout --out $(SIGNOFF_DIR)/eco-function-bench
-
 signoff-early: early
 
 check-iteration-latency:
@@ -288,16 +283,15 @@ check-hold-buffers:
 ci:
 	python3 scripts/checks.py
 
-.PHONY: signoff-function signoff-function-bench signoff-function-mutants signoff-function-coverage signoff-eco-function-bench \
+.PHONY: signoff-function signoff-function-bench signoff-function-mutants signoff-function-coverage \
 	signoff-early check-iteration-latency check-cfg-copy check-gate-idle check-gate-idle-self-test check-gate-idle-macro-self-test \
 	check-reset-xcheck check-accumulator-loops check-vt check-hold-buffers check-route ci signoff \
 	prove-survivors prove-survivors-self-test
 
-# Whole sign-off of both releases: every stage to GDS, the command on each design, then the project's
-# own checks. The verdicts are printed; the target passes only on SIGNOFF PASS for both and no failed
-# own check. The two runs take turns, since each needs most of the memory at a few cores.
+# Whole sign-off: every stage to GDS and the views, the command on the design, then the project's own
+# checks. The verdicts are printed; the target passes only on SIGNOFF PASS and no failed own check.
 SIGNOFF_CORES ?= 3
-SIGNOFF_DESIGNS = $(DESIGN) $(DESIGN)_$(ECO_NAME)
+SIGNOFF_DESIGNS = $(DESIGN)
 signoff: final gds routed-picture
 	@mkdir -p $(SIGNOFF_DIR)
 	for design in $(SIGNOFF_DESIGNS); do \
@@ -533,4 +527,3 @@ check-equiv-self-test: $(FINAL_DB)
 # Views for chip integration
 include flow/views.mk
 include flow/pictures.mk
-include eco/eco.mk

@@ -29,36 +29,26 @@ CHECKS = [
     ("equiv", "make check-equiv", 60),
     ("vt-share", "make check-vt", 5),
     ("accumulator-loops", "make check-accumulator-loops", 60),
-    ("eco-function-bench", "make signoff-eco-function-bench", 30),
-    ("eco-route", "make eco-final eco-gds eco-check-route", 30),
-    ("eco-clocks", "make eco-check-clocks", 20),
-    ("eco-views", "make eco-views eco-check-views", 20),
-    ("eco-scan-shift", "make eco-check-scan-shift", 30),
-    ("eco-equiv", "make eco-check-equiv", 60),
 ]
 
 # Lanes run side by side, each on the cores that its commands pin: the layout flow on 8, mutants on 4,
 # coverage on 1 to 2 and the short RTL checks on 2. Within a lane the checks run in this order.
 # Every make target of the layout lane rewrites the same stage stamps, so two of them must never run at once.
 LANES = [
-    ["flow", "early", "floorplan", "route", "eco-route", "clocks", "views", "scan-shift", "equiv", "vt-share",
-     "eco-clocks", "eco-views", "eco-scan-shift", "eco-equiv", "accumulator-loops"],
+    ["flow", "early", "floorplan", "route", "clocks", "views", "scan-shift", "equiv", "vt-share", "accumulator-loops"],
     ["function-coverage"],
     ["function-mutants"],
-    ["model", "function-bench", "eco-function-bench", "iteration-latency", "cfg-copy", "gate-idle", "reset-xcheck"],
+    ["model", "function-bench", "iteration-latency", "cfg-copy", "gate-idle", "reset-xcheck"],
 ]
 
 # checks that read what another lane builds
 NEEDS = {"reset-xcheck": ["flow"]}
 
-GROUPS = {"function": ["function-bench", "function-mutants", "function-coverage"],
-          "eco": ["eco-function-bench", "eco-route", "eco-clocks", "eco-views", "eco-scan-shift", "eco-equiv"]}
+GROUPS = {"function": ["function-bench", "function-mutants", "function-coverage"]}
 
-# The project's own checks that follow a whole sign-off run, on the layouts that it judged. Release 1.1
-# keeps 1.0's placement and synthesized netlist, so the floorplan, Vt-share and accumulator checks
-# are 1.0's alone.
+# The project's own checks that follow a whole sign-off run, on the layout that it judged
 OWN = ["iteration-latency", "cfg-copy", "gate-idle", "reset-xcheck", "floorplan", "route", "clocks", "views", "scan-shift",
-       "equiv", "vt-share", "accumulator-loops", "eco-route", "eco-clocks", "eco-views", "eco-scan-shift", "eco-equiv"]
+       "equiv", "vt-share", "accumulator-loops"]
 
 print_lock = threading.Lock()
 running = set()
