@@ -278,7 +278,7 @@ All registers are 32 bits wide, in the APB domain, and decoded on
      - ``ID``
      - RO
      - 0x53430101
-     - block identification, bits 7:0 the metal revision
+     - block identification, bits 7:0 the revision of the register map
    * - 0x018
      - ``REPORTS``
      - RO
@@ -294,23 +294,28 @@ had in the cycle in which the block took the access: the setup phase, or the
 last wait cycle of an access that waits out the 4 cycles after an APB reset.
 A driver that polls ``STATUS`` sees a pending, enabled interrupt in one read.
 
-The register map above is that of release 1.1. Release 1.0 differs in two
-fields, both changed in the metal layers alone:
+``ID`` names the block in bits 31:8 and, in bits 7:0, the revision of what
+software sees: the register map and the behaviour at the ports. A release
+that changes only power, area or layout keeps the value, so release 1.2,
+which behaves as release 1.1 does, reads 0x53430101 too.
+
+The register map above is that of releases 1.1 and 1.2. Release 1.0 differs
+in two fields, which release 1.1 changed in the metal layers alone:
 
 .. list-table::
    :header-rows: 1
 
    * - field
      - release 1.0
-     - release 1.1
-   * - ``ID`` bits 7:0, metal revision
+     - releases 1.1 and 1.2
+   * - ``ID`` bits 7:0, register map revision
      - 0x00 (``ID`` reads 0x53430100)
      - 0x01 (``ID`` reads 0x53430101)
    * - ``STATUS`` bit 1, ``IRQ``
      - reads 0
      - reads the ``irq`` register
 
-Software can tell the two releases apart by the low byte of ``ID``.
+Software can tell release 1.0 from the later ones by the low byte of ``ID``.
 
 ``BUSY`` is high from the cycle in which the core copies the configuration to
 the one in which the UCI encoder takes ``rpt_last``, seen through a
