@@ -71,3 +71,24 @@ built = "$flow/views/serpens_csi.lef"
 [[rebuilt]]
 committed = "views/serpens_csi_*.lib"
 built = "$flow/views/serpens_csi_*.lib"
+
+# Release 1.2 targets, on release 1.0's workload and window at TT. The power target is 1.0's
+# 114.6 mW less 90% of the SRAMs' idle energy and a quarter of the sequential and clock power
+# (runs/power-01.rst), since 60 mW lies below what any gating leaves.
+
+[[goal]]
+figure = "power_mw"
+max = 83.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 17780.9
+
+# Hold keeps 10 ps over the 8 ps uncertainty at FF in both modes, for the chip's flat timing.
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.010
