@@ -12,6 +12,7 @@ module cov_engine
 (
   input  logic                                 clk,
   input  logic                                 rst,
+  input  logic                                 test_enable,
   input  logic                                 cov_start,
   input  logic [4:0]                           cfg_subbands,
   input  logic [7:0][4:0]                      sel_port,
@@ -117,7 +118,6 @@ module cov_engine
     if (rst) begin
       fill_count <= '0;
       fill_row <= '0;
-      fill_word <= '0;
       fill_complete <= 1'b0;
     end else if (cov_start) begin
       fill_count <= '0;
@@ -129,24 +129,55 @@ module cov_engine
       end
       if (est_rd_valid) begin
         fill_count <= fill_count + 5'd1;
-        fill_word <= est_rd_data;
       end
       fill_complete <= est_rd_valid & (fill_count == 5'd31);
+    end
+  end
+
+  // staged word, clocked only when a read returns
+  logic fill_word_clk;
+
+  clock_gate u_gate_fill_word (
+    .clk         (clk),
+    .enable      ((est_rd_valid & ~cov_start) | rst),
+    .test_enable (test_enable),
+    .gated_clk   (fill_word_clk)
+  );
+
+  always_ff @(posedge fill_word_clk) begin
+    if (rst) begin
+      fill_word <= '0;
+    end else begin
+      fill_word <= est_rd_data;
     end
   end
 
   // staging buffer
   // Entry 4k+a of a row holds point k, antenna a once its four words are in.
   // Rotating by one entry a slot puts the slot's value at entry 0 of every
-  // row, and sixteen rotations restore the order for the next pass.
+  // row, and sixteen rotations restore the order for the next pass. Each row
+  // has its own clock gate, so a row rotates in reset as well, which is
+  // harmless because a subband's fill rewrites every entry before the issue.
+  // The rows share no bit, so the eight clocks never drive the same flop.
+  /* verilator lint_off MULTIDRIVEN */
   logic [7:0][ENTRIES-1:0][31:0] stage;
+  /* verilator lint_on MULTIDRIVEN */
   logic [7:0]                    rotate;
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 8; r++) begin
+  for (genvar r = 0; r < 8; r++) begin : stage_rows
+    logic stage_clk;
+
+    clock_gate u_gate_stage (
+      .clk         (clk),
+      .enable      (fill_row[r] | rotate[r] | rst),
+      .test_enable (test_enable),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
       if (fill_row[r]) begin
         stage[r] <= {fill_word, stage[r][ENTRIES-1:ANTENNAS]};
-      end else if (rotate[r]) begin
+      end else begin
         stage[r] <= {stage[r][0], stage[r][ENTRIES-1:1]};
       end
     end
@@ -307,16 +338,34 @@ module cov_engine
   logic [LANES-1:0][VALUE_WIDTH-1:0] capture_b_re;
   logic [LANES-1:0][VALUE_WIDTH-1:0] capture_b_im;
 
-  always_ff @(posedge clk) begin
+  logic capture_a_clk;
+  logic capture_b_clk;
+
+  clock_gate u_gate_capture_a (
+    .clk         (clk),
+    .enable      (delay_capture_a[3] | rst),
+    .test_enable (test_enable),
+    .gated_clk   (capture_a_clk)
+  );
+
+  clock_gate u_gate_capture_b (
+    .clk         (clk),
+    .enable      (delay_capture_b[3] | rst),
+    .test_enable (test_enable),
+    .gated_clk   (capture_b_clk)
+  );
+
+  always_ff @(posedge capture_a_clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (delay_capture_a[3]) begin
-        capture_a_re[l] <= lane_acc_a[l][VALUE_WIDTH-1:0];
-        capture_a_im[l] <= lane_acc_a[l][ACC_WIDTH +: VALUE_WIDTH];
-      end
-      if (delay_capture_b[3]) begin
-        capture_b_re[l] <= lane_acc_b[l][VALUE_WIDTH-1:0];
-        capture_b_im[l] <= lane_acc_b[l][ACC_WIDTH +: VALUE_WIDTH];
-      end
+      capture_a_re[l] <= lane_acc_a[l][VALUE_WIDTH-1:0];
+      capture_a_im[l] <= lane_acc_a[l][ACC_WIDTH +: VALUE_WIDTH];
+    end
+  end
+
+  always_ff @(posedge capture_b_clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      capture_b_re[l] <= lane_acc_b[l][VALUE_WIDTH-1:0];
+      capture_b_im[l] <= lane_acc_b[l][ACC_WIDTH +: VALUE_WIDTH];
     end
   end
 
@@ -470,8 +519,16 @@ module cov_engine
   // exponent results and rounding constants
   logic [EXP_WIDTH-1:0] round_exponent;
   logic [20:0]          round_bias;
+  logic                 exponent_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_exponent (
+    .clk         (clk),
+    .enable      (cov_start | search_final | rst),
+    .test_enable (test_enable),
+    .gated_clk   (exponent_clk)
+  );
+
+  always_ff @(posedge exponent_clk) begin
     if (rst) begin
       exponent <= '0;
       exponent_min <= '0;
@@ -480,7 +537,7 @@ module cov_engine
     end else if (cov_start) begin
       exponent <= '0;
       exponent_min <= '0;
-    end else if (search_final) begin
+    end else begin
       exponent[search_subband] <= search_exponent;
       if (search_subband == 5'd0 || search_exponent < exponent_min) begin
         exponent_min <= search_exponent;
@@ -571,14 +628,20 @@ module cov_engine
   logic [4:0]       round_subband;
   logic             column_end;
   logic             subband_end;
+  logic             column_word_clk;
 
   assign column_end = fine_valid & (fine_row == 3'd7);
   assign subband_end = column_end & (fine_column == 3'd7);
 
-  always_ff @(posedge clk) begin
-    if (fine_valid) begin
-      column_word[fine_row] <= {fine_im, fine_re};
-    end
+  clock_gate u_gate_column_word (
+    .clk         (clk),
+    .enable      (fine_valid | rst),
+    .test_enable (test_enable),
+    .gated_clk   (column_word_clk)
+  );
+
+  always_ff @(posedge column_word_clk) begin
+    column_word[fine_row] <= {fine_im, fine_re};
   end
 
   always_ff @(posedge clk) begin
@@ -623,17 +686,27 @@ module cov_engine
   logic [15:0] best_diagonal;
   logic [2:0]  best_row;
   logic        larger;
+  logic        diagonal_valid;
+  logic        start_row_clk;
 
   assign larger = $signed(fine_re) > $signed(best_diagonal);
+  assign diagonal_valid = fine_valid & (fine_row == fine_column);
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_start_row (
+    .clk         (clk),
+    .enable      (cov_start | diagonal_valid | rst),
+    .test_enable (test_enable),
+    .gated_clk   (start_row_clk)
+  );
+
+  always_ff @(posedge start_row_clk) begin
     if (rst) begin
       best_diagonal <= '0;
       best_row <= '0;
       start_row <= '0;
     end else if (cov_start) begin
       start_row <= '0;
-    end else if (fine_valid && fine_row == fine_column) begin
+    end else begin
       if (fine_column == 3'd0 || larger) begin
         best_diagonal <= fine_re;
         best_row <= fine_row;

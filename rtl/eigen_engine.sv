@@ -8,6 +8,7 @@ module eigen_engine
 (
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         test_enable,
   input  logic                         eigen_start,
   output logic                         eigen_done,
   input  logic [4:0]                   cfg_subbands,
@@ -100,8 +101,10 @@ module eigen_engine
   logic             read_pending;
   logic [1:0]       read_bank;
 
-  // deflation operands
+  // deflation operands, u written under one clock gate a lane half
+  /* verilator lint_off MULTIDRIVEN */
   logic [7:0][31:0] conj_u;
+  /* verilator lint_on MULTIDRIVEN */
   logic [14:0]      reciprocal;
 
   // lane issue
@@ -263,6 +266,7 @@ module eigen_engine
   eigen_normalizer normalizer (
     .clk(clk),
     .rst(rst),
+    .test_enable(test_enable),
     .load(normal_load),
     .word(accumulated),
     .result(normalized),
@@ -289,7 +293,9 @@ module eigen_engine
   logic [2:0]       ce_reg;
   logic [2:0]       we_reg;
   logic [2:0][5:0]  addr_reg;
+  /* verilator lint_off MULTIDRIVEN */
   logic [7:0][31:0] write_data;
+  /* verilator lint_on MULTIDRIVEN */
   logic             scratch_write;
   logic             pass_write;
 
@@ -336,10 +342,17 @@ module eigen_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      column <= cov_rd[read_bank];
-    end
+  logic column_clk;
+
+  clock_gate u_gate_column (
+    .clk         (clk),
+    .enable      (read_pending | rst),
+    .test_enable (test_enable),
+    .gated_clk   (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    column <= cov_rd[read_bank];
   end
 
   assign cov_ce = ce_reg;
@@ -374,13 +387,31 @@ module eigen_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dr_sum) begin
-      for (int i = 0; i < PAIRS; i++) begin
-        dr_pair[i] <= lane_acc_a[2 * i][35:0]
-                      + (2 * i + 1 < LANES ? lane_acc_a[(2 * i + 1) % LANES][35:0] : 36'd0);
-      end
+  logic dr_pair_clk;
+  logic dr_clk;
+
+  clock_gate u_gate_dr_pair (
+    .clk         (clk),
+    .enable      (dr_sum | rst),
+    .test_enable (test_enable),
+    .gated_clk   (dr_pair_clk)
+  );
+
+  clock_gate u_gate_dr (
+    .clk         (clk),
+    .enable      (dr_stage[0] | dr_stage[1] | rst),
+    .test_enable (test_enable),
+    .gated_clk   (dr_clk)
+  );
+
+  always_ff @(posedge dr_pair_clk) begin
+    for (int i = 0; i < PAIRS; i++) begin
+      dr_pair[i] <= lane_acc_a[2 * i][35:0]
+                    + (2 * i + 1 < LANES ? lane_acc_a[(2 * i + 1) % LANES][35:0] : 36'd0);
     end
+  end
+
+  always_ff @(posedge dr_clk) begin
     if (dr_stage[0]) begin
       for (int q = 0; q < QUADS; q++) begin
         dr_quad[q] <= dr_pair[2 * q] + (2 * q + 1 < PAIRS ? dr_pair[(2 * q + 1) % PAIRS] : 36'd0);
@@ -405,9 +436,12 @@ module eigen_engine
   logic signed [7:0] shift_raw;
   logic [16:0] dm_shifted;
   logic [4:0]  t_shift_next;
+  logic        dm_step;
+  logic        dm_clk;
 
   assign dr_ready = dr_stage[2];
   assign dr_skip = dr[35] || (dr == 36'sd0);
+  assign dm_step = (state == DEFLATE) && (step == 6'(DM_STEP));
 
   always_comb begin
     dr_lead_next = '0;
@@ -426,7 +460,7 @@ module eigen_engine
     if (rst) begin
       dm_ready <= 1'b0;
     end else begin
-      dm_ready <= (state == DEFLATE) && (step == 6'(DM_STEP));
+      dm_ready <= dm_step;
     end
   end
 
@@ -434,12 +468,20 @@ module eigen_engine
     if (dr_ready) begin
       dr_lead <= dr_lead_next;
     end
-    if ((state == DEFLATE) && (step == 6'(DM_STEP))) begin
-      dm <= 17'((18'(dm_shifted) + 18'd1) >> 1);
-      t_shift <= t_shift_next;
-      for (int i = 0; i < 30; i++) begin
-        t_mask[i] <= (i + 2 <= int'(t_shift_next));
-      end
+  end
+
+  clock_gate u_gate_dm (
+    .clk         (clk),
+    .enable      (dm_step | rst),
+    .test_enable (test_enable),
+    .gated_clk   (dm_clk)
+  );
+
+  always_ff @(posedge dm_clk) begin
+    dm <= 17'((18'(dm_shifted) + 18'd1) >> 1);
+    t_shift <= t_shift_next;
+    for (int i = 0; i < 30; i++) begin
+      t_mask[i] <= (i + 2 <= int'(t_shift_next));
     end
   end
 
@@ -456,14 +498,19 @@ module eigen_engine
     return 16'(({value[32], value} + 34'd8192 - 34'(value[32])) >> 14);
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (tag_kind[2] == KIND_U) begin
-      for (int l = 0; l < LANES; l++) begin
-        for (int h = 0; h < HALVES; h++) begin
-          if (l + h * LANES < 8 && tag_half[2] == h[0]) begin
-            conj_u[l + h * LANES] <= {round_fourteen(lane_prod[l][65:33]), round_fourteen(lane_prod[l][32:0])};
-          end
-        end
+  for (genvar h = 0; h < HALVES; h++) begin : conj_u_halves
+    logic conj_u_clk;
+
+    clock_gate u_gate_conj_u (
+      .clk         (clk),
+      .enable      (((tag_kind[2] == KIND_U) && (tag_half[2] == 1'(h))) | rst),
+      .test_enable (test_enable),
+      .gated_clk   (conj_u_clk)
+    );
+
+    for (genvar l = 0; l < LANES && l + h * LANES < 8; l++) begin : lanes
+      always_ff @(posedge conj_u_clk) begin
+        conj_u[l + h * LANES] <= {round_fourteen(lane_prod[l][65:33]), round_fourteen(lane_prod[l][32:0])};
       end
     end
   end
@@ -519,50 +566,72 @@ module eigen_engine
     return limited;
   endfunction
 
+  logic guard_clk;
+  logic difference_clk;
+
+  clock_gate u_gate_guard (
+    .clk         (clk),
+    .enable      ((tag_kind[2] == KIND_COLUMN) | rst),
+    .test_enable (test_enable),
+    .gated_clk   (guard_clk)
+  );
+
+  clock_gate u_gate_difference (
+    .clk         (clk),
+    .enable      ((tag_kind[3] == KIND_COLUMN) | rst),
+    .test_enable (test_enable),
+    .gated_clk   (difference_clk)
+  );
+
   // R of the rows that each lane holds, taken a stage early to keep the half select off the
   // adder
-  always_ff @(posedge clk) begin
-    if (tag_kind[2] == KIND_COLUMN) begin
-      for (int l = 0; l < LANES; l++) begin
-        for (int h = 0; h < HALVES; h++) begin
-          if (l + h * LANES < 8 && tag_half[2] == h[0]) begin
-            column_half[l] <= column[l + h * LANES];
-          end
+  always_ff @(posedge guard_clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int h = 0; h < HALVES; h++) begin
+        if (l + h * LANES < 8 && tag_half[2] == h[0]) begin
+          column_half[l] <= column[l + h * LANES];
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_kind[2] == KIND_COLUMN) begin
-      for (int l = 0; l < LANES; l++) begin
-        for (int part = 0; part < 2; part++) begin
-          guard_value[l][part] <= clamp(32'(signed'({lane_prod[l][33 * part +: 33], 1'b0}) >>> t_shift));
-          guard_sticky[l][part] <= |(lane_prod[l][33 * part +: 30] & t_mask);
-          guard_negative[l][part] <= lane_prod[l][33 * part + 32];
-        end
-      end
-    end
-    if (tag_kind[3] == KIND_COLUMN) begin
-      for (int l = 0; l < LANES; l++) begin
-        for (int part = 0; part < 2; part++) begin
-          difference[l][part] <= subtract_rounded(column_half[l][16 * part +: 16], guard_value[l][part][17:1],
-                                                  carry_in[l][part]);
-        end
+  always_ff @(posedge guard_clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int part = 0; part < 2; part++) begin
+        guard_value[l][part] <= clamp(32'(signed'({lane_prod[l][33 * part +: 33], 1'b0}) >>> t_shift));
+        guard_sticky[l][part] <= |(lane_prod[l][33 * part +: 30] & t_mask);
+        guard_negative[l][part] <= lane_prod[l][33 * part + 32];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst || finish_seen) begin
-      write_data <= '0;
-    end else if (tag_kind[4] == KIND_COLUMN) begin
-      for (int l = 0; l < LANES; l++) begin
-        for (int h = 0; h < HALVES; h++) begin
-          if (l + h * LANES < 8 && tag_half[4] == h[0]) begin
-            for (int part = 0; part < 2; part++) begin
-              write_data[l + h * LANES][16 * part +: 16] <= saturate(difference[l][part]);
-            end
+  always_ff @(posedge difference_clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int part = 0; part < 2; part++) begin
+        difference[l][part] <= subtract_rounded(column_half[l][16 * part +: 16], guard_value[l][part][17:1],
+                                                carry_in[l][part]);
+      end
+    end
+  end
+
+  // write data, a clock gate for each lane half
+  for (genvar h = 0; h < HALVES; h++) begin : write_data_halves
+    logic write_data_clk;
+
+    clock_gate u_gate_write_data (
+      .clk         (clk),
+      .enable      (((tag_kind[4] == KIND_COLUMN) && (tag_half[4] == 1'(h))) | finish_seen | rst),
+      .test_enable (test_enable),
+      .gated_clk   (write_data_clk)
+    );
+
+    for (genvar l = 0; l < LANES && l + h * LANES < 8; l++) begin : lanes
+      always_ff @(posedge write_data_clk) begin
+        if (rst || finish_seen) begin
+          write_data[l + h * LANES] <= '0;
+        end else begin
+          for (int part = 0; part < 2; part++) begin
+            write_data[l + h * LANES][16 * part +: 16] <= saturate(difference[l][part]);
           end
         end
       end
@@ -611,23 +680,53 @@ module eigen_engine
   end
 
   // vector registers
-  always_ff @(posedge clk) begin
+  logic start_load;
+  logic vector_clk;
+  logic previous_clk;
+
+  assign start_load = (state == LOOP) && prologue && (cycle == 5'(PERIOD - 1));
+
+  clock_gate u_gate_vector (
+    .clk         (clk),
+    .enable      (normal_done | start_load | rst),
+    .test_enable (test_enable),
+    .gated_clk   (vector_clk)
+  );
+
+  clock_gate u_gate_previous (
+    .clk         (clk),
+    .enable      (normal_done | rst),
+    .test_enable (test_enable),
+    .gated_clk   (previous_clk)
+  );
+
+  always_ff @(posedge vector_clk) begin
     if (rst) begin
       vector <= '0;
+    end else if (normal_done) begin
+      vector <= normalized;
+    end else begin
+      vector <= start_vector;
+    end
+  end
+
+  always_ff @(posedge previous_clk) begin
+    if (rst) begin
       vector_zero <= 1'b0;
       previous <= '0;
       last_lead <= 6'd13;
+    end else begin
+      vector_zero <= normal_zero;
+      previous <= vector;
+      last_lead <= normal_lead;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       vec_update <= 1'b0;
     end else begin
       vec_update <= normal_done;
-      if (normal_done) begin
-        vector <= normalized;
-        vector_zero <= normal_zero;
-        previous <= vector;
-        last_lead <= normal_lead;
-      end else if ((state == LOOP) && prologue && (cycle == 5'(PERIOD - 1))) begin
-        vector <= start_vector;
-      end
     end
   end
 
@@ -732,7 +831,6 @@ module eigen_engine
       vec_subband <= '0;
       vec_layer <= 1'b0;
       vec_zero <= 1'b0;
-      vec_data <= '0;
       coef_row <= '0;
       degenerate <= 1'b0;
     end else begin
@@ -745,22 +843,36 @@ module eigen_engine
         vec_subband <= emit_subband;
         vec_layer <= emit_layer;
         vec_zero <= vector_zero;
-        vec_data <= vector;
         coef_row <= {emit_subband, emit_layer};
       end else if (skip) begin
         vec_subband <= subband;
         vec_layer <= 1'b1;
         vec_zero <= 1'b1;
-        vec_data <= '0;
         coef_row <= {subband, 1'b1};
-      end else if (finish_seen) begin
-        vec_data <= '0;
       end
       if (state == IDLE && eigen_start) begin
         degenerate <= 1'b0;
       end else if ((emit && vector_zero) || skip) begin
         degenerate <= 1'b1;
       end
+    end
+  end
+
+  // vector word, cleared after a skipped layer and when the phase ends
+  logic vec_data_clk;
+
+  clock_gate u_gate_vec_data (
+    .clk         (clk),
+    .enable      (emit | skip | finish_seen | rst),
+    .test_enable (test_enable),
+    .gated_clk   (vec_data_clk)
+  );
+
+  always_ff @(posedge vec_data_clk) begin
+    if (rst || !emit) begin
+      vec_data <= '0;
+    end else begin
+      vec_data <= vector;
     end
   end
 

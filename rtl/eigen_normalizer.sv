@@ -5,6 +5,7 @@
 module eigen_normalizer (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_enable,
   input  logic              load,
   input  logic [15:0][34:0] word,
   output logic [15:0][15:0] result,
@@ -58,13 +59,22 @@ module eigen_normalizer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic select_clk;
+
+  clock_gate u_gate_select (
+    .clk         (clk),
+    .enable      (load | rst),
+    .test_enable (test_enable),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     if (rst) begin
       lead <= 6'd13;
       above <= '0;
       select <= 35'd1 << 13;
       zero <= 1'b0;
-    end else if (load) begin
+    end else begin
       lead <= lead_next;
       above <= above_next;
       select <= select_next;

@@ -165,13 +165,26 @@ module est_ingress (
     if (rst) begin
       read_select_late <= '0;
       est_rd_valid <= 1'b0;
-      est_rd_data <= '0;
     end else begin
       read_select_late <= read_select;
       est_rd_valid <= |read_select_late;
-      if (|read_select_late) begin
-        est_rd_data <= read_merge;
-      end
+    end
+  end
+
+  logic est_rd_data_clk;
+
+  clock_gate u_gate_est_rd_data (
+    .clk         (clk),
+    .enable      ((|read_select_late) | rst),
+    .test_enable (test_enable),
+    .gated_clk   (est_rd_data_clk)
+  );
+
+  always_ff @(posedge est_rd_data_clk) begin
+    if (rst) begin
+      est_rd_data <= '0;
+    end else begin
+      est_rd_data <= read_merge;
     end
   end
 

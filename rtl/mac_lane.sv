@@ -5,6 +5,7 @@
 module mac_lane (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
   input  logic [31:0] a_data,
   input  logic [31:0] b_data,
   input  logic        b_own,
@@ -173,16 +174,40 @@ module mac_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // each accumulator clocked only in the cycles that write it
+  logic accumulate;
+  logic acc_a_clk;
+  logic acc_b_clk;
+
+  assign accumulate = (op_2 == 2'd1) || (op_2 == 2'd2);
+
+  clock_gate u_gate_acc_a (
+    .clk         (clk),
+    .enable      ((accumulate & ~sel_2) | rst),
+    .test_enable (test_enable),
+    .gated_clk   (acc_a_clk)
+  );
+
+  clock_gate u_gate_acc_b (
+    .clk         (clk),
+    .enable      ((accumulate & sel_2) | rst),
+    .test_enable (test_enable),
+    .gated_clk   (acc_b_clk)
+  );
+
+  always_ff @(posedge acc_a_clk) begin
     if (rst) begin
       acc_a <= '0;
+    end else begin
+      acc_a <= {next_im, next_re};
+    end
+  end
+
+  always_ff @(posedge acc_b_clk) begin
+    if (rst) begin
       acc_b <= '0;
-    end else if (op_2 == 2'd1 || op_2 == 2'd2) begin
-      if (sel_2) begin
-        acc_b <= {next_im, next_re};
-      end else begin
-        acc_a <= {next_im, next_re};
-      end
+    end else begin
+      acc_b <= {next_im, next_re};
     end
   end
 

@@ -14,6 +14,7 @@ module quantizer
 ) (
   input  logic                                   clk,
   input  logic                                   rst,
+  input  logic                                   test_enable,
   input  logic [1:0]                             cfg_rank,
   input  logic [4:0]                             cfg_subbands,
   input  logic [MAX_SUBBANDS-1:0][EXP_WIDTH-1:0] exponent,
@@ -84,10 +85,19 @@ module quantizer
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic vector_data_clk;
+
+  clock_gate u_gate_vector_data (
+    .clk         (clk),
+    .enable      (vector_accept | feeding | rst),
+    .test_enable (test_enable),
+    .gated_clk   (vector_data_clk)
+  );
+
+  always_ff @(posedge vector_data_clk) begin
     if (vector_accept) begin
       vector_data <= vec_data;
-    end else if (feeding) begin
+    end else begin
       vector_data <= {32'd0, vector_data[255:32]};
     end
   end
@@ -140,8 +150,11 @@ module quantizer
 
   // Weighted accumulation. The powers of a layer rotate by one place for
   // every coefficient added or read, so the adder and the wideband tests
-  // only see place 0, and eight steps bring them back in order.
+  // only see place 0, and eight steps bring them back in order. Each layer
+  // has a clock gate of its own.
+  /* verilator lint_off MULTIDRIVEN */
   logic [1:0][7:0][PW-1:0] wideband_power;
+  /* verilator lint_on MULTIDRIVEN */
   logic [PW-1:0]           weighted;
   logic [1:0][PW-1:0]      accumulated;
   logic                    update_valid;
@@ -156,13 +169,22 @@ module quantizer
   assign accumulated[0] = wideband_power[0][0] + weighted;
   assign accumulated[1] = wideband_power[1][0] + weighted;
 
-  always_ff @(posedge clk) begin
-    if (rst || eigen_start) begin
-      wideband_power <= '0;
-    end else if (weight_valid) begin
-      wideband_power[weight_layer] <= {accumulated[weight_layer], wideband_power[weight_layer][7:1]};
-    end else if (level_active) begin
-      for (int layer = 0; layer < 2; layer++) begin
+  for (genvar layer = 0; layer < 2; layer++) begin : wideband_layers
+    logic wideband_power_clk;
+
+    clock_gate u_gate_wideband_power (
+      .clk         (clk),
+      .enable      ((weight_valid ? (weight_layer == 1'(layer)) : level_active) | eigen_start | rst),
+      .test_enable (test_enable),
+      .gated_clk   (wideband_power_clk)
+    );
+
+    always_ff @(posedge wideband_power_clk) begin
+      if (rst || eigen_start) begin
+        wideband_power[layer] <= '0;
+      end else if (weight_valid) begin
+        wideband_power[layer] <= {accumulated[layer], wideband_power[layer][7:1]};
+      end else begin
         wideband_power[layer] <= {wideband_power[layer][0], wideband_power[layer][7:1]};
       end
     end
@@ -189,16 +211,25 @@ module quantizer
   logic [1:0][PW+1:0] best_triple;
   logic [PW+1:0]      update_triple;
 
+  logic               best_clk;
+
   assign update_triple = {update_value, 1'b0} + (PW+2)'(update_value);
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_best (
+    .clk         (clk),
+    .enable      (update_valid | eigen_start | rst),
+    .test_enable (test_enable),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
     if (rst || eigen_start) begin
       best_index <= '0;
       best_value <= '0;
       best_triple <= '0;
     end else begin
       for (int layer = 0; layer < 2; layer++) begin
-        if (update_valid && update_layer == layer[0]) begin
+        if (update_layer == layer[0]) begin
           if (update_index == best_index[layer]) begin
             best_value[layer] <= update_value;
             best_triple[layer] <= update_triple;
@@ -274,7 +305,6 @@ module quantizer
       level_index <= '0;
       layer_zero <= '0;
       strongest <= '0;
-      wideband <= '0;
       header_valid <= 1'b0;
       rows_active <= 1'b0;
       row_subband <= '0;
@@ -304,14 +334,6 @@ module quantizer
 
       // one coefficient of both layers a cycle
       if (level_active) begin
-        for (int layer = 0; layer < 2; layer++) begin
-          if (layer_zero[layer]) begin
-            wideband[layer][level_index] <= '0;
-          end else begin
-            wideband[layer][level_index] <= wideband_level(wideband_power[layer][0],
-                                                           best_value[layer], best_triple[layer]);
-          end
-        end
         level_index <= level_index + 3'd1;
         if (level_index == 3'd7) begin
           level_active <= 1'b0;
@@ -335,6 +357,31 @@ module quantizer
           if (row_subband == cfg_subbands - 5'd1) begin
             rows_active <= 1'b0;
           end
+        end
+      end
+    end
+  end
+
+  // wideband amplitudes
+  logic wideband_clk;
+
+  clock_gate u_gate_wideband (
+    .clk         (clk),
+    .enable      (level_active | rst),
+    .test_enable (test_enable),
+    .gated_clk   (wideband_clk)
+  );
+
+  always_ff @(posedge wideband_clk) begin
+    if (rst) begin
+      wideband <= '0;
+    end else begin
+      for (int layer = 0; layer < 2; layer++) begin
+        if (layer_zero[layer]) begin
+          wideband[layer][level_index] <= '0;
+        end else begin
+          wideband[layer][level_index] <= wideband_level(wideband_power[layer][0],
+                                                         best_value[layer], best_triple[layer]);
         end
       end
     end
@@ -405,10 +452,17 @@ module quantizer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pending_read) begin
-      row_data <= coef_rd;
-    end
+  logic row_data_clk;
+
+  clock_gate u_gate_row_data (
+    .clk         (clk),
+    .enable      (pending_read | rst),
+    .test_enable (test_enable),
+    .gated_clk   (row_data_clk)
+  );
+
+  always_ff @(posedge row_data_clk) begin
+    row_data <= coef_rd;
   end
 
   // operands of one part of the row and the strongest coefficient
@@ -538,14 +592,21 @@ module quantizer
   logic [1:0]                            read_pointer;
   logic [2:0]                            queue_count;
 
+  logic                                  queue_clk;
+
   assign queue_push = out_valid && out_layer && out_part == PART_BITS'(PARTS - 1);
 
-  always_ff @(posedge clk) begin
-    if (out_valid) begin
-      for (int lane = 0; lane < QUANT_LANES; lane++) begin
-        queue_phase[write_pointer][out_layer][{out_part, LANE_BITS'(lane)}] <= field_phase[lane];
-        queue_amplitude[write_pointer][out_layer][{out_part, LANE_BITS'(lane)}] <= field_amplitude[lane];
-      end
+  clock_gate u_gate_queue (
+    .clk         (clk),
+    .enable      (out_valid | rst),
+    .test_enable (test_enable),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    for (int lane = 0; lane < QUANT_LANES; lane++) begin
+      queue_phase[write_pointer][out_layer][{out_part, LANE_BITS'(lane)}] <= field_phase[lane];
+      queue_amplitude[write_pointer][out_layer][{out_part, LANE_BITS'(lane)}] <= field_amplitude[lane];
     end
   end
 

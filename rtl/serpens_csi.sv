@@ -2,7 +2,9 @@
 // The phase units share the MAC lanes and the covariance and coefficient
 // banks, and every unit drives zero on a shared input it does not own, so the
 // shared inputs are plain ORs of the unit outputs here. Each unit runs on its
-// own clock gate, opened by csi_ctrl for the phases that use it.
+// own clock gate, opened by csi_ctrl for the phases that use it, and inside
+// the units the wide register groups that load in few cycles sit behind
+// further gates, opened by their load conditions.
 module serpens_csi
   import serpens_pkg::*;
 (
@@ -299,17 +301,18 @@ module serpens_csi
 
   for (genvar l = 0; l < LANES; l++) begin : gen_lane
     mac_lane u_lane (
-      .clk     (clk_lanes),
-      .rst     (rst),
-      .a_data  (energy_a_data[l] | cov_a_data[l] | eigen_a_data[l]),
-      .b_data  (energy_b_data[l] | cov_b_data[l] | eigen_b_data[l]),
-      .b_own   (energy_b_own[l] | cov_b_own[l] | eigen_b_own[l]),
-      .b_conj  (energy_b_conj[l] | cov_b_conj[l] | eigen_b_conj[l]),
-      .acc_sel (energy_acc_sel[l] | cov_acc_sel[l] | eigen_acc_sel[l]),
-      .acc_op  (energy_acc_op[l] | cov_acc_op[l] | eigen_acc_op[l]),
-      .prod    (lane_prod[l]),
-      .acc_a   (lane_acc_a[l]),
-      .acc_b   (lane_acc_b[l])
+      .clk         (clk_lanes),
+      .rst         (rst),
+      .test_enable (scan_en),
+      .a_data      (energy_a_data[l] | cov_a_data[l] | eigen_a_data[l]),
+      .b_data      (energy_b_data[l] | cov_b_data[l] | eigen_b_data[l]),
+      .b_own       (energy_b_own[l] | cov_b_own[l] | eigen_b_own[l]),
+      .b_conj      (energy_b_conj[l] | cov_b_conj[l] | eigen_b_conj[l]),
+      .acc_sel     (energy_acc_sel[l] | cov_acc_sel[l] | eigen_acc_sel[l]),
+      .acc_op      (energy_acc_op[l] | cov_acc_op[l] | eigen_acc_op[l]),
+      .prod        (lane_prod[l]),
+      .acc_a       (lane_acc_a[l]),
+      .acc_b       (lane_acc_b[l])
     );
   end
 
@@ -442,6 +445,7 @@ module serpens_csi
   cov_engine u_cov (
     .clk          (clk_cov),
     .rst          (rst),
+    .test_enable  (scan_en),
     .cov_start    (cov_start),
     .cfg_subbands (cfg_subbands),
     .sel_port     (sel_port),
@@ -476,6 +480,7 @@ module serpens_csi
   eigen_engine u_eigen (
     .clk          (clk_eigen),
     .rst          (rst),
+    .test_enable  (scan_en),
     .eigen_start  (eigen_start),
     .eigen_done   (eigen_done),
     .cfg_subbands (cfg_subbands),
@@ -521,6 +526,7 @@ module serpens_csi
   quantizer u_quant (
     .clk            (clk_quant),
     .rst            (rst),
+    .test_enable    (scan_en),
     .cfg_rank       (cfg_rank),
     .cfg_subbands   (cfg_subbands),
     .exponent       (exponent),

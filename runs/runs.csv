@@ -39,3 +39,4 @@ signoff-10,2026-12-24,190de96,signoff eco1 --only bench placement frozen goals -
 ci-04,2026-12-25,190de96,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, beside release run rel3's build: 24 passed, 0 failed in 30 min 14 s; route 595 s, mutants 501 s, eco-route 412 s, early 277 s"
 signoff-11,2026-12-25,9b3c2c2,make release,36.8,0,13.6,0,0,38050,124940,"release run rel3 on a fresh clone, releases 1.0 and 1.1: SIGNOFF PASS under --release for both (30 and 31 passed, record 18 of 18 each, frozen 16 of 16); own checks 17 passed; both layouts rebuilt byte-equal; 115 min 44 s"
 ci-05,2026-12-25,187b7e7,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, alone on the machine: 24 passed, 0 failed in 28 min 0 s"
+synth-08,2026-12-25,a4a05a5,synthesis,23.8,0,,,,33572.4,91360,"LANES=4, register groups behind 44 clock gates of their own (uncommitted RTL on a4a05a5); 17823 registers, 69 ICGx2; before the change 104268 cells, 34573.2 um2, 15.2 ps; slack is the estimate of the layout"

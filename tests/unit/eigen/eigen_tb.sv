@@ -49,6 +49,7 @@ module eigen_tb;
   eigen_engine dut (
     .clk(clk),
     .rst(rst),
+    .test_enable(1'b0),
     .eigen_start(eigen_start),
     .eigen_done(eigen_done),
     .cfg_subbands(cfg_subbands),
@@ -86,6 +87,7 @@ module eigen_tb;
     mac_lane lane (
       .clk(clk),
       .rst(rst),
+      .test_enable(1'b0),
       .a_data(lane_a_data[l]),
       .b_data(lane_b_data[l]),
       .b_own(lane_b_own[l]),

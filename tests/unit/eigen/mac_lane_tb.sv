@@ -16,6 +16,7 @@ module mac_lane_tb;
   mac_lane dut (
     .clk(clk),
     .rst(rst),
+    .test_enable(1'b0),
     .a_data(a_data),
     .b_data(b_data),
     .b_own(b_own),

@@ -18,6 +18,7 @@ module normalizer_tb;
   eigen_normalizer dut (
     .clk(clk),
     .rst(rst),
+    .test_enable(1'b0),
     .load(load),
     .word(word),
     .result(result),
