@@ -1,9 +1,10 @@
 #!/bin/bash
 # Iteration-latency check of a full report in Poppy: ./tools/own_iteration_latency.sh [BOUND]
+# ITERATION_LATENCY_OUT may name the folder of the log.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/own
+out=${ITERATION_LATENCY_OUT:-build/own}
 mkdir -p "$out"
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 bound=${1:+"+bound=$1"}

@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # Power-on reset check in four states, on the RTL and on the synthesized netlist
-# Usage: tools/own_reset_xcheck.sh [--rtl-only]; SEEDS, NETLIST and CYCLES may be set.
+# Usage: tools/own_reset_xcheck.sh [--rtl-only]; SEEDS, NETLIST, CYCLES and XCHECK_OUT may be set.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/own/xcheck
+out=${XCHECK_OUT:-build/own/xcheck}
 list=tests/own/reset_xcheck.f
 netlist=${NETLIST:-build/flow/synth/serpens_csi.v}
 seeds=${SEEDS:-1 2 3}

@@ -9,8 +9,8 @@ lanes_list=${LANES_LIST:-"4 6 8"}
 
 for lanes in $lanes_list; do
   verilator --lint-only -Wall -Wno-UNUSEDPARAM +define+SERPENS_LANES="$lanes" \
-    rtl/serpens_pkg.sv rtl/mac_lane.sv rtl/eigen_normalizer.sv rtl/eigen_divider.sv \
-    rtl/eigen_engine.sv --top eigen_engine
+    rtl/serpens_pkg.sv rtl/clock_gate.sv rtl/mac_lane.sv rtl/eigen_normalizer.sv rtl/eigen_divider.sv \
+    rtl/eigen_engine.sv sim/models/ICGx2_ASAP7_75t_L.v --top eigen_engine
 done
 
 python3 tests/unit/eigen/gen_vectors.py "$out/eigen_vectors.hex"
