@@ -295,8 +295,12 @@ Memories
 
 A covariance or coefficient word holds row r at bits ``32r+15:32r`` (I) and
 ``32r+31:32r+16`` (Q). The macros are single-port. A read returns data in the
-next cycle and the output is unknown after a cycle with ``ce_in`` low, so every
-read is captured in a register in the cycle after it. The block exponents
+next cycle, and every read is captured in a register in the cycle after it.
+Each macro has a clock gate of its own (see `Clocks and resets`_), so it sees
+a clock edge only in the cycles in which it is accessed and its output holds
+in between. The design does not rely on that hold: the view leaves the output
+unknown after an edge with ``ce_in`` low, and such an edge occurs in scan
+shift. The block exponents
 (19 x 5 bits) stay in registers.
 
 Cycle budget
@@ -339,9 +343,49 @@ Clocks and resets
 
 ``clk`` reaches the core registers through ``clock_gate`` wrappers around the
 ASAP7 ICG, with the test enable on ``scan_en``; the synchronizer stages are on
-the free-running clocks. The internal reset of each domain comes from
-``reset_sync`` (two stages, synchronous on both edges), forces every clock gate
-of its domain open and drives every synchronous reset, and in scan mode the
+the free-running clocks. The gates stand at three levels.
+
+* Unit gates. Each phase unit runs on a gate that ``csi_ctrl`` opens from the
+  start of the first phase that uses the unit to 8 cycles after the done of the
+  last one. The enables are registered.
+* Group gates. Inside a unit, every register group with a load enable and at
+  least 48 bits (the staging rows, the captured accumulators, the eigen
+  vectors and their halves, the quantizer's queues and wideband sums, the lane
+  accumulators and others, 44 gates in all) has a gate of its own, enabled in
+  the cycles in which the group loads. The width follows from the clock energy
+  of a gate and its leaf buffer against that of the flops it stops.
+* Macro gates. Each SRAM has a gate of its own, on the free-running ``clk``,
+  enabled by the macro's ``ce`` and its unit gate's enable. A macro therefore
+  sees a clock edge exactly in the cycles in which it is accessed. Its address
+  and write enable hold their last value while ``ce`` is low. The ten
+  estimate banks share one write-data bus, which is not held, since the
+  macros' views charge no energy to data pins.
+
+Unit and group gates are forced open by the internal reset of their domain,
+and their enables come from registers through little logic. A macro gate is
+not forced open, because the reset clears every ``ce``.
+
+.. list-table:: What a macro's clock does
+   :header-rows: 1
+
+   * - state
+     - clock edges at the macro
+   * - report phases, a cycle with ``ce`` high (unit gate open)
+     - one edge, which takes the access
+   * - any other cycle, idle included
+     - none
+   * - core reset
+     - at most the edge that takes the reset, where ``ce`` was high before it;
+       the reset clears ``ce``, and none after that
+   * - scan shift (``scan_en`` high)
+     - every edge, with ``ce`` and ``we`` as the chains hold them, so the
+       contents are lost
+   * - scan capture
+     - as in the report phases
+
+The internal reset of each domain comes from
+``reset_sync`` (two stages, synchronous on both edges), forces the unit and
+group gates of its domain open and drives every synchronous reset, and in scan mode the
 reset input drives it directly. The configuration in ``CFG`` crosses to the
 core as a held bus, copied only when the core leaves idle with ``ENABLE`` seen
 high through ``cdc_sync``. ``BUSY`` crosses the other way through ``cdc_sync``.
