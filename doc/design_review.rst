@@ -4,7 +4,7 @@ Design review
 The architecture was reviewed against the requirements before design work
 began, by reviewers who had no part in the plan and worked concrete cases
 through it. A second reading of the plan and the requirements added cases
-R2-1 to R2-5. Each row gives the failing case, its severity, the fix in the
+R2-1 to R2-5, and the review of the release 1.2 plan added DR-14 to DR-16. Each row gives the failing case, its severity, the fix in the
 design, and the test or run that covers it. Run names refer to the top-level
 testbench (``tb/serpens_csi_tb.sv``, selected by ``+test=NAME``) unless they
 name another check.
@@ -121,6 +121,32 @@ name another check.
      - no chain mixes clocks; the APB-domain flops have chains of their own
      - scan stitch stage and the floorplan check; scan shift simulation and
        shift-mode timing (later stage)
+   * - DR-14
+     - release 1.2's 60 mW power target rests on a split of the SRAM power
+       that the plan's own figures do not support: idle clocking explains
+       about 30 mW of the 77.5 mW
+     - high
+     - the 1.0 SRAM power is split per macro from sign-off's own activity
+       before any change: 28.2 mW idle clock edges, 46.0 mW the limits' fixed
+       macro power, 1.8 mW leakage, 1.4 mW access cycles, nothing on the
+       address and data pins. 60 mW lies below the 63.6 mW that perfect
+       gating leaves, so the target is 83.5 mW by the plan's second rule
+     - power split (``runs/power-01.rst``); sign-off power of the 1.2 layout
+       against the ``power_mw`` goal
+   * - DR-15
+     - the estimate banks' shared write data toggles the pins of the nine
+       banks that are not written during ingest
+     - low
+     - the bus stays shared: the split finds that the views charge no energy
+       to data and address pins, so holding it would cost about 1,370 flops
+       for nothing that sign-off or the views count
+     - power split (input-pin energy of the estimate banks, 0.000 mW before
+       and after)
+   * - DR-16
+     - removing hold buffers and enable multiplexers raises the SLVT share
+     - none
+     - no fix needed at 1.0's 10.5% against a cap of 32%
+     - SLVT check on the 1.2 layout
    * - R2-1
      - carrier A's last word is taken with ``ENABLE`` high and carrier B's
        first word waiting; the core restarts with A's configuration
