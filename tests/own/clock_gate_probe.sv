@@ -1,4 +1,5 @@
-// Every clock gate stays shut while the core is idle
+// Every clock gate stays shut while the core is idle, and every gate but those
+// in front of the SRAMs is open through a core reset
 `timescale 1ns/1ps
 
 module clock_gate_probe (
@@ -8,8 +9,13 @@ module clock_gate_probe (
 
   import gate_probe_pkg::*;
 
-  // The sequencer's own gate is always enabled.
+  // The sequencer's own gate is always enabled, and a macro gate is not forced
+  // open by the reset.
   bit   always_open;
+  bit   macro_gate;
+  int   reset_run;
+  int   reset_edges;
+  int   reset_misses;
   bit   edge_seen;
   int   idle_edges;
   int   shut_spans;
@@ -20,8 +26,15 @@ module clock_gate_probe (
     string name;
     name = $sformatf("%m");
     always_open = 1'b0;
+    macro_gate = 1'b0;
+    reset_run = 0;
+    reset_edges = 0;
+    reset_misses = 0;
     for (int i = 0; i + 11 <= name.len(); i++) begin
       if (name.substr(i, i + 10) == "u_gate_ctrl") always_open = 1'b1;
+    end
+    for (int i = 0; i + 13 <= name.len(); i++) begin
+      if (name.substr(i, i + 12) == "u_clock_gate.") macro_gate = 1'b1;
     end
     edge_seen = 1'b0;
     idle_edges = 0;
@@ -45,6 +58,16 @@ module clock_gate_probe (
         if (idle_edges == 1) $error("%m passed a clock edge while the core was idle");
       end
     end
+    // Three cycles into a reset, so that a probe that sees the reset a cycle
+    // late or early does not count the edge before it.
+    reset_run = core_reset ? reset_run + 1 : 0;
+    if (reset_run >= 3 && !macro_gate) begin
+      if (edge_seen) reset_edges++;
+      else begin
+        reset_misses++;
+        if (reset_misses == 1) $error("%m passed no clock edge in a core reset");
+      end
+    end
     if (was_idle && !core_idle && idle_edges == 0) shut_spans++;
     if (was_idle && !core_idle) idle_spans_seen = 1'b1;
     was_idle = core_idle;
@@ -53,7 +76,9 @@ module clock_gate_probe (
 
   final begin
     if (!always_open && shut_spans == 0 && idle_spans_seen) $error("%m was never shut through an idle span");
-    $display("clock_gate_probe: %m %0d idle edges, %0d idle spans shut", idle_edges, shut_spans);
+    if (!macro_gate && reset_edges == 0) $error("%m was never seen open in a core reset");
+    $display("clock_gate_probe: %m %0d idle edges, %0d idle spans shut, %0d reset edges, %0d reset misses",
+             idle_edges, shut_spans, reset_edges, reset_misses);
   end
 
 endmodule

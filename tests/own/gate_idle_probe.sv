@@ -92,6 +92,7 @@ module gate_idle_probe
     known = 1'b0;
     rst_last = 1'b1;
     core_idle = 1'b0;
+    core_reset = 1'b0;
   end
 
   // Sampled half a cycle after each edge, so that the enables show what that
@@ -184,6 +185,7 @@ module gate_idle_probe
     end
 
     // what clock_gate_probe holds every gate to
+    core_reset = known && rst === 1'b1;
     core_idle = known && rst === 1'b0 && running == '0 && phase_start == '0 && idle_cycles > CLOSE_LIMIT;
   end
 

@@ -1,12 +1,15 @@
-// Each SRAM macro is clocked exactly in its access cycles
+// Each SRAM macro is clocked exactly in its access cycles, and its address and
+// write enable hold while ce is low
 `timescale 1ns/1ps
 
 module macro_gate_probe (
   input logic clk,
   input logic reg_clk,
   input logic macro_clk,
-  input logic rst,
-  input logic ce
+  input logic       rst,
+  input logic       ce,
+  input logic       pin_we,
+  input logic [7:0] pin_addr
 );
 
   import gate_probe_pkg::*;
@@ -21,6 +24,9 @@ module macro_gate_probe (
   int   accesses;
   int   edges;
   int   misses;
+  logic       we_before;
+  logic [7:0] addr_before;
+  int         pin_changes;
 
   initial begin
     started = 1'b0;
@@ -30,6 +36,9 @@ module macro_gate_probe (
     accesses = 0;
     edges = 0;
     misses = 0;
+    pin_changes = 0;
+    we_before = 1'bx;
+    addr_before = 'x;
     macros++;
   end
 
@@ -57,13 +66,24 @@ module macro_gate_probe (
         $error("%m: macro clock edge %0d, access %0d (ce %b before the edge)", macro_edge, access, ce_before);
       end
     end
+    // A change of address or write enable is allowed only with ce high.
+    if (started && ce === 1'b0 && (pin_we !== we_before || pin_addr !== addr_before)) begin
+      pin_changes++;
+      if (pin_changes <= 3) begin
+        $error("%m: address or write enable changed with ce low (%b %h, was %b %h)", pin_we, pin_addr, we_before,
+               addr_before);
+      end
+    end
+    we_before = pin_we;
+    addr_before = pin_addr;
     macro_edge = 1'b0;
     unit_edge = 1'b0;
     ce_before = ce;
   end
 
   final begin
-    $display("macro_gate_probe: %m %0d accesses, %0d macro clock edges, %0d misses", accesses, edges, misses);
+    $display("macro_gate_probe: %m %0d accesses, %0d macro clock edges, %0d misses, %0d pin changes with ce low",
+             accesses, edges, misses, pin_changes);
   end
 
 endmodule
@@ -73,7 +93,9 @@ bind sram_256x128 macro_gate_probe u_macro_gate_probe (
   .reg_clk   (reg_clk),
   .macro_clk (macro_clk),
   .rst       (rst),
-  .ce        (ce)
+  .ce        (ce),
+  .pin_we    (u_macro.we_in),
+  .pin_addr  (8'(u_macro.addr_in))
 );
 
 bind sram_64x256 macro_gate_probe u_macro_gate_probe (
@@ -81,5 +103,7 @@ bind sram_64x256 macro_gate_probe u_macro_gate_probe (
   .reg_clk   (reg_clk),
   .macro_clk (macro_clk),
   .rst       (rst),
-  .ce        (ce)
+  .ce        (ce),
+  .pin_we    (u_macro.we_in),
+  .pin_addr  (8'(u_macro.addr_in))
 );
