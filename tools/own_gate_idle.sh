@@ -72,10 +72,10 @@ for seed in $seeds; do
   violations=${summary##*, }
   violations=${violations%% violations}
   errors=$(grep -ciE 'error|BENCH FAIL' "$log")
-  clock_gates=$(grep -cE '^clock_gate_probe: \S+ [0-9]+ idle edges, [0-9]+ idle spans shut$' "$log")
+  clock_gates=$(grep -cE '^clock_gate_probe: \S+ [0-9]+ idle edges, [0-9]+ idle spans shut, [0-9]+ reset edges, [0-9]+ reset misses$' "$log")
   open_gates=$(grep -E '^clock_gate_probe: ' "$log" | grep -vcE ' 0 idle edges, ')
-  macro_lines=$(grep -cE '^macro_gate_probe: \S+ [0-9]+ accesses, [0-9]+ macro clock edges, [0-9]+ misses$' "$log")
-  macro_misses=$(grep -E '^macro_gate_probe: ' "$log" | grep -vcE ', 0 misses$')
+  macro_lines=$(grep -cE '^macro_gate_probe: \S+ [0-9]+ accesses, [0-9]+ macro clock edges, [0-9]+ misses, [0-9]+ pin changes with ce low$' "$log")
+  macro_misses=$(grep -E '^macro_gate_probe: ' "$log" | grep -vcE ', 0 misses, 0 pin changes with ce low$')
   if [ "$status" -eq 124 ]; then
     result="broken (time-out after 300 s)"
   elif [ -z "$closings" ] || [ -z "$summary" ]; then
@@ -87,7 +87,7 @@ for seed in $seeds; do
   elif [ "$macro_lines" -ne "$macros" ]; then
     result="broken ($macro_lines macros probed, expected $macros)"
   elif [ "$macro_misses" -ne 0 ]; then
-    result="fail ($macro_misses macros clocked outside their access cycles or not in them)"
+    result="fail ($macro_misses macros clocked outside their access cycles or not in them, or with pins moving while ce is low)"
   elif [ "$open_gates" -ne 0 ]; then
     result="fail ($open_gates clock gates passed edges while the core was idle)"
   elif [ "$status" -ne 0 ] || [ "$errors" -ne 0 ] || ! grep -q '^BENCH PASS' "$log"; then
@@ -118,9 +118,9 @@ timeout 600 poppy sim -f "$list" --timescale 1ns/1ps $defines --top serpens_csi_
   --threads 2 --build-threads 2 +test=workload +seed=1 > "$log" 2>&1
 status=$?
 errors=$(grep -ciE 'error|BENCH FAIL' "$log")
-clock_gates=$(grep -cE '^clock_gate_probe: \S+ [0-9]+ idle edges, [0-9]+ idle spans shut$' "$log")
-macro_lines=$(grep -cE '^macro_gate_probe: \S+ [0-9]+ accesses, [0-9]+ macro clock edges, [0-9]+ misses$' "$log")
-macro_misses=$(grep -E '^macro_gate_probe: ' "$log" | grep -vcE ', 0 misses$')
+clock_gates=$(grep -cE '^clock_gate_probe: \S+ [0-9]+ idle edges, [0-9]+ idle spans shut, [0-9]+ reset edges, [0-9]+ reset misses$' "$log")
+macro_lines=$(grep -cE '^macro_gate_probe: \S+ [0-9]+ accesses, [0-9]+ macro clock edges, [0-9]+ misses, [0-9]+ pin changes with ce low$' "$log")
+macro_misses=$(grep -E '^macro_gate_probe: ' "$log" | grep -vcE ', 0 misses, 0 pin changes with ce low$')
 unused_macros=$(grep -cE '^macro_gate_probe: \S+ 0 accesses' "$log")
 accesses=$(grep -E '^macro_gate_probe: ' "$log" | awk '{ sum += $3 } END { print sum + 0 }')
 if [ "$status" -eq 124 ]; then
@@ -130,7 +130,7 @@ elif [ "$macro_lines" -ne "$macros" ] || [ "$clock_gates" -lt "$least_clock_gate
 elif [ "$status" -ne 0 ] || [ "$errors" -ne 0 ] || ! grep -q '^BENCH PASS' "$log"; then
   result="fail (exit $status, $errors error lines)"
 elif [ "$macro_misses" -ne 0 ]; then
-  result="fail ($macro_misses macros clocked outside their access cycles or not in them)"
+  result="fail ($macro_misses macros clocked outside their access cycles or not in them, or with pins moving while ce is low)"
 elif [ "$unused_macros" -ne 0 ]; then
   result="fail ($unused_macros macros never accessed)"
 else
