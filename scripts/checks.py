@@ -19,6 +19,7 @@ CHECKS = [
     ("iteration-latency", "make check-iteration-latency", 20),
     ("cfg-copy", "make check-cfg-copy", 10),
     ("gate-idle", "make check-gate-idle", 10),
+    ("unit-cov", "bash tools/unit_cov.sh", 10),
     ("reset-xcheck", "make check-reset-xcheck", 20),
     ("early", "make signoff-early", 30),
     ("floorplan", "make check-floorplan", 5),
@@ -38,7 +39,7 @@ LANES = [
     ["flow", "early", "floorplan", "route", "clocks", "views", "scan-shift", "equiv", "vt-share", "accumulator-loops"],
     ["function-coverage"],
     ["function-mutants"],
-    ["model", "function-bench", "iteration-latency", "cfg-copy", "gate-idle", "reset-xcheck"],
+    ["model", "function-bench", "iteration-latency", "cfg-copy", "gate-idle", "unit-cov", "reset-xcheck"],
 ]
 
 # checks that read what another lane builds

@@ -1,4 +1,6 @@
 ../../../rtl/serpens_pkg.sv
+../../../sim/models/ICGx2_ASAP7_75t_L.v
+../../../rtl/clock_gate.sv
 ../../../sim/models/fakeram_256x128.v
 ../../../rtl/sram_256x128.sv
 ../../../rtl/mac_lane.sv

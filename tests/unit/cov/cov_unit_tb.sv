@@ -91,6 +91,9 @@ module cov_unit_tb;
   // units
   est_ingress u_ingress (
     .clk          (clk),
+    .core_clk     (clk),
+    .clock_enable (1'b1),
+    .test_enable  (1'b0),
     .rst          (rst),
     .rst_timed    (rst),
     .ingest_start (ingest_start),
@@ -144,6 +147,7 @@ module cov_unit_tb;
 
   cov_engine u_cov (
     .clk          (clk),
+    .test_enable  (1'b0),
     .rst          (rst),
     .cov_start    (cov_start),
     .cfg_subbands (cfg_subbands),
@@ -173,8 +177,9 @@ module cov_unit_tb;
   // lanes, OR-combined as at the top
   for (genvar l = 0; l < LANES; l++) begin : lanes
     mac_lane u_lane (
-      .clk     (clk),
-      .rst     (rst),
+      .clk         (clk),
+      .test_enable (1'b0),
+      .rst         (rst),
       .a_data  (energy_a_data[l] | cov_a_data[l]),
       .b_data  (energy_b_data[l] | cov_b_data[l]),
       .b_own   (energy_b_own[l] | cov_b_own[l]),
