@@ -17,7 +17,7 @@ esac
 mkdir -p "$BUILD"
 
 # tools
-for tool in sby yosys yosys-smtbmc yices-smt2 timeout; do
+for tool in sby yosys yosys-smtbmc yices-smt2 z3 timeout; do
   if ! command -v "$tool" > /dev/null; then
     echo "SURVIVOR PROOFS FAIL: $tool not found"
     exit 1
@@ -25,8 +25,8 @@ for tool in sby yosys yosys-smtbmc yices-smt2 timeout; do
 done
 
 # Writes $BUILD/<name>/<module>_mutant.sv from the RTL. The mutation must
-# change exactly the line its sed address names, and the module rename one
-# more line, or the copy is dropped.
+# change exactly one line, the line its sed address names when that is a
+# number, and the module rename one more line, or the copy is dropped.
 make_mutant() {
   local name=$1 source=$2 expression=$3
   local module
@@ -45,13 +45,17 @@ make_mutant() {
   local removed added
   removed=$(diff "$source" "$folder/mutated.sv" | grep -c '^<')
   added=$(diff "$source" "$folder/mutated.sv" | grep -c '^>')
+  if [ "$removed" = 0 ] && [ "$added" = 0 ]; then
+    echo "mutation pattern no longer matches $source" > "$folder/reason"
+    return 1
+  fi
   if [ "$removed" != 1 ] || [ "$added" != 1 ]; then
     echo "mutation changed $removed/$added lines of $source, expected 1" > "$folder/reason"
     return 1
   fi
   local line=${expression%%[!0-9]*} hunk
   hunk=$(diff "$source" "$folder/mutated.sv" | head -1)
-  if [ "$hunk" != "${line}c${line}" ]; then
+  if [ -n "$line" ] && [ "$hunk" != "${line}c${line}" ]; then
     echo "mutation changed $hunk of $source, expected line $line" > "$folder/reason"
     return 1
   fi
@@ -104,27 +108,16 @@ search() {
 }
 
 # Proves one mutant with the tasks <base>_prove (k-induction with helpers)
-# and <base>_trace (bounded, outputs only) of a .sby file. With "search
-# first" the bounded task runs ahead of the proof, for a mutant whose
-# difference lies deeper than the proof's base case can reach in time. Sets
-# VERDICT to PROVED, COUNTEREXAMPLE or UNDECIDED, and DETAIL.
+# and <base>_trace (bounded, outputs only) of a .sby file. Sets VERDICT to
+# PROVED, COUNTEREXAMPLE or UNDECIDED, and DETAIL.
 prove() {
-  local file=$1 base=$2 order=${3:-}
+  local file=$1 base=$2
   local start=$SECONDS
 
   if [ ! -f "$file" ]; then
     VERDICT=UNDECIDED
     DETAIL="$file missing"
     return
-  fi
-
-  if [ "$order" = "search first" ]; then
-    search "$file" "$base"
-    if [ -n "$FOUND" ]; then
-      VERDICT=COUNTEREXAMPLE
-      DETAIL="$FOUND, $((SECONDS - start)) s"
-      return
-    fi
   fi
 
   run_task "$file" "${base}_prove"
@@ -182,7 +175,7 @@ prove() {
   search "$file" "$base"
   if [ -n "$FOUND" ]; then
     VERDICT=COUNTEREXAMPLE
-    DETAIL="$FOUND, $((SECONDS - start)) s"
+    DETAIL="$FOUND, proof failed first on ${helper% step*} at step ${helper##* }, $((SECONDS - start)) s"
   elif [ "$TRACE_STATUS" = PASS ]; then
     VERDICT=UNDECIDED
     DETAIL="bounded to $TRACE_DEPTH cycles, helper ${helper% step*} fails at step ${helper##* }, $((SECONDS - start)) s"
@@ -205,7 +198,8 @@ report() {
 # Both mutants are caught by the testbenches, so each miter must find a
 # difference. picked_last stuck at 1 ends every selection after its first
 # group. With the capture condition inverted in every lane, rows 1 to 3 are
-# read out after accumulator A has started the next pass.
+# read out after accumulator A has started the next pass. That mutant goes
+# through the M105 proof and its helper assertions, which must fail on it.
 if [ "$SELF_TEST" = 1 ]; then
   missed=""
 
@@ -218,8 +212,8 @@ if [ "$SELF_TEST" = 1 ]; then
   report "self-test port_select picked_last stuck at 1"
   [ "$VERDICT" = COUNTEREXAMPLE ] || missed="$missed picked_last"
 
-  if make_mutant self_test_capture rtl/cov_engine.sv "314s/^\( *\)capture_a_im\[l\] <= \(.*\);\$/\1end if (!delay_capture_a[3]) begin capture_a_im[l] <= \2;/"; then
-    prove tests/formal/cov_capture_im.sby self_test_capture "search first"
+  if make_mutant self_test_capture rtl/cov_engine.sv "/^ *if (delay_capture_a\[3\]) begin\$/,/^ *end\$/s/^\( *\)capture_a_im\[l\] <= \(.*\);\$/\1end if (!delay_capture_a[3]) begin capture_a_im[l] <= \2;/"; then
+    prove tests/formal/cov_capture_im.sby self_test_capture
   else
     VERDICT=UNDECIDED
     DETAIL=$(cat "$BUILD/self_test_capture/reason")
@@ -281,8 +275,10 @@ if [ "$VERDICT" = PROVED ]; then proved=$((proved + 1)); else failed_list="$fail
 # M105, lane 0 capture_a_im under the inverted capture condition
 # The mutation run changed the enable of lane 0's register only. The capture
 # moves into its own if, closed by the original end on the next line, and
-# the other lanes keep the original condition.
-if make_mutant m105 rtl/cov_engine.sv "314s/^\( *\)capture_a_im\[l\] <= \(.*\);\$/\1end if ((l == 0) ? !delay_capture_a[3] : delay_capture_a[3]) begin capture_a_im[l] <= \2;/"; then
+# the other lanes keep the original condition. The line is found inside the
+# if on delay_capture_a[3], so the mutation follows edits above it and is
+# dropped when that block changes.
+if make_mutant m105 rtl/cov_engine.sv "/^ *if (delay_capture_a\[3\]) begin\$/,/^ *end\$/s/^\( *\)capture_a_im\[l\] <= \(.*\);\$/\1end if ((l == 0) ? !delay_capture_a[3] : delay_capture_a[3]) begin capture_a_im[l] <= \2;/"; then
   prove tests/formal/cov_capture_im.sby m105
 else
   VERDICT=UNDECIDED

@@ -132,12 +132,17 @@ Known weak points:
 * One mutant of 30 and three of 20 survive the bench, and no port-level test
   can catch the first three. Mutant 29 (`u_ctrl.linger` bit 3 stuck at 0)
   keeps the clock gates open and changes no output; `check-gate-idle` fails
-  on it. Mutants 101 (`u_eigen.dm_ready` reset value) and 104
-  (`u_select.quad_valid` with `picked_valid` stuck at 1) are proved
-  equivalent at their modules' outputs by `make prove-survivors`. Mutant 105
-  (lane 0's `u_cov.capture_a_im` loaded under the inverted capture condition)
-  is not proved: its induction did not end, and the cov unit bench passes with
-  it at 4 to 8 lanes. The records are in `runs/release-01.rst`.
+  on it. Mutants 101 (`u_eigen.dm_ready` reset value), 104
+  (`u_select.quad_valid` with `picked_valid` stuck at 1) and 105 (lane 0's
+  `u_cov.capture_a_im` loaded under the inverted capture condition) are
+  proved equivalent at their modules' outputs by `make prove-survivors` on
+  the RTL before the register clock gates (commit 9ff1bfa), 105 with its
+  induction step on z3. The cov unit bench passes with 105 at 4 to 8 lanes.
+  On the gated RTL the script still proves 104, but the mutation of 101 no
+  longer finds its line 427 and that of 105 no longer finds its capture
+  block, so both are reported undecided. The records are in
+  `runs/release-01.rst` and, for 105, in the run record "Proof of mutant
+  105".
 * SRAM timing, power and IR drop rest on the macros' typical-only abstract
   views, so they are estimates. DRC runs on a sample of the die's windows in
   each run; further seeds are recorded in `runs/signoff-03-closure.rst`.
