@@ -320,11 +320,12 @@ TECH_LYT = $(PLATFORM_DIR)/KLayout/asap7.lyt
 SC_GDS = $(foreach vt,$(LEF_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PYTHON_EXE ?= python3
 
-export FAST_LIBS RCX_RULES CLOCK_WIRE_LAYER CLOCK_MIN_LAYER CTS_ROOT_BUFFER CTS_BUFFERS SRAM_CLOCK_LEAD PNR_CTS_OPTIONS
-export SHIFT_SDC SETUP_MARGIN HOLD_MARGIN FILL_CELLS
+export FAST_LIBS RCX_RULES CLOCK_WIRE_LAYER CLOCK_MIN_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_BUFFER_DISTANCE \
+	SRAM_CLOCK_LEAD PNR_CTS_OPTIONS
+export SHIFT_SDC SETUP_MARGIN HOLD_MARGIN HOLD_DELAY_CELLS ROUTED_HOLD_MARGIN FILL_CELLS
 
 TREE_SETTINGS = $(LIB_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER CLOCK_MIN_LAYER
-REPAIR_SETTINGS = $(TREE_SETTINGS) SETUP_MARGIN HOLD_MARGIN
+REPAIR_SETTINGS = $(TREE_SETTINGS) SETUP_MARGIN HOLD_MARGIN HOLD_DELAY_CELLS
 CORNER_SCRIPTS = $(FUNC_SDC) $(SHIFT_SDC) flow/corners.tcl flow/save.tcl flow/report.tcl
 
 # Clock, slack and SRAM hold of a stage in each mode at each corner, one session each: $(call corner_reports,PARASITICS)
@@ -345,7 +346,7 @@ endef
 # 8. Clock tree, built at the slow corner
 CTS_DIR = $(FLOW_DIR)/8_cts
 CTS_DB = $(CTS_DIR)/$(DESIGN).odb
-CTS_SETTINGS = $(TREE_SETTINGS) CTS_ROOT_BUFFER CTS_BUFFERS SRAM_CLOCK_LEAD PNR_CTS_OPTIONS
+CTS_SETTINGS = $(TREE_SETTINGS) CTS_ROOT_BUFFER CTS_BUFFERS CTS_BUFFER_DISTANCE SRAM_CLOCK_LEAD PNR_CTS_OPTIONS
 
 $(CTS_DIR)/inputs.sha: $(DETAIL_DB) FORCE
 	$(call stamp,$(DETAIL_DB) $(CORNER_SCRIPTS) flow/load.tcl flow/timing.tcl flow/cts.tcl,$(CTS_SETTINGS))
@@ -354,15 +355,27 @@ $(CTS_DB): $(CTS_DIR)/inputs.sha
 	STAGE_DIR=$(@D) PREV_DB=$(DETAIL_DB) $(PNR_RUN) flow/cts.tcl 2>&1 | tee $(@D)/log.txt
 	$(call corner_reports,placement)
 
+# 8.1 Scan chains stitched anew along the tree, by clock leaf and arrival at FF
+REORDER_DIR = $(FLOW_DIR)/8_1_scan_reorder
+REORDER_DB = $(REORDER_DIR)/$(DESIGN).odb
+CHAIN_TABLE = $(REORDER_DIR)/chains.txt
+REORDER_SETTINGS = $(TREE_SETTINGS) SCAN_TWINS SCAN_CHAINS SCAN_ASYNC_INPUTS
+
+$(REORDER_DIR)/inputs.sha: $(CTS_DB) FORCE
+	$(call stamp,$(CTS_DB) $(FUNC_SDC) flow/save.tcl flow/scan_reorder.tcl,$(REORDER_SETTINGS))
+
+$(REORDER_DB): $(REORDER_DIR)/inputs.sha
+	STAGE_DIR=$(@D) PREV_DB=$(CTS_DB) $(PNR_RUN) flow/scan_reorder.tcl 2>&1 | tee $(@D)/log.txt
+
 # 9. Repairs behind the tree
 POST_CTS_DIR = $(FLOW_DIR)/9_post_cts
 POST_CTS_DB = $(POST_CTS_DIR)/$(DESIGN).odb
 
-$(POST_CTS_DIR)/inputs.sha: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) $(CORNER_SCRIPTS) flow/post_cts.tcl flow/shift_hold.tcl,$(REPAIR_SETTINGS))
+$(POST_CTS_DIR)/inputs.sha: $(REORDER_DB) FORCE
+	$(call stamp,$(REORDER_DB) $(CORNER_SCRIPTS) flow/post_cts.tcl flow/shift_hold.tcl,$(REPAIR_SETTINGS))
 
 $(POST_CTS_DB): $(POST_CTS_DIR)/inputs.sha
-	STAGE_DIR=$(@D) PREV_DB=$(CTS_DB) $(PNR_RUN) flow/post_cts.tcl 2>&1 | tee $(@D)/log.txt
+	STAGE_DIR=$(@D) PREV_DB=$(REORDER_DB) $(PNR_RUN) flow/post_cts.tcl 2>&1 | tee $(@D)/log.txt
 	$(call corner_reports,placement)
 
 # 10. Global route and repairs on its wires
@@ -387,15 +400,31 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha
 	STAGE_DIR=$(@D) PREV_DB=$(GROUTE_DB) taskset -c $(ROUTER_CPUS) $(PNR_RUN) flow/detail_route.tcl 2>&1 | tee $(@D)/log.txt
 	$(call corner_reports,$(@D)/$(DESIGN).spef)
 
+# 11.1 Hold on the routed wires, timed on OpenROAD's extraction of them, on the router's cores
+HOLD_ECO_DIR = $(FLOW_DIR)/11_1_hold_eco
+HOLD_ECO_DB = $(HOLD_ECO_DIR)/$(DESIGN).odb
+
+$(HOLD_ECO_DIR)/inputs.sha: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) $(CORNER_SCRIPTS) flow/extract.tcl flow/hold_eco.tcl,$(TREE_SETTINGS) HOLD_DELAY_CELLS \
+		ROUTED_HOLD_MARGIN PNR_THREADS OPENROAD)
+
+$(HOLD_ECO_DB): $(HOLD_ECO_DIR)/inputs.sha
+	FINAL_DEF=$(ROUTE_DIR)/$(DESIGN).def FINAL_SPEF=$(@D)/routed.spef \
+		$(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/extract.tcl > $(@D)/extract.log 2>&1 \
+		|| { tail -n 20 $(@D)/extract.log; exit 1; }
+	STAGE_DIR=$(@D) PREV_DB=$(ROUTE_DB) ROUTED_SPEF=$(@D)/routed.spef taskset -c $(ROUTER_CPUS) $(PNR_RUN) flow/hold_eco.tcl \
+		2>&1 | tee $(@D)/log.txt
+	$(call corner_reports,$(@D)/$(DESIGN).spef)
+
 # 12. Fill
 FILL_DIR = $(FLOW_DIR)/12_fill
 FILL_DB = $(FILL_DIR)/$(DESIGN).odb
 
-$(FILL_DIR)/inputs.sha: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) flow/load.tcl flow/save.tcl flow/fill.tcl,$(LIB_SETTINGS) FILL_CELLS)
+$(FILL_DIR)/inputs.sha: $(HOLD_ECO_DB) FORCE
+	$(call stamp,$(HOLD_ECO_DB) flow/load.tcl flow/save.tcl flow/fill.tcl,$(LIB_SETTINGS) FILL_CELLS)
 
 $(FILL_DB): $(FILL_DIR)/inputs.sha
-	STAGE_DIR=$(@D) PREV_DB=$(ROUTE_DB) $(PNR_RUN) flow/fill.tcl 2>&1 | tee $(@D)/log.txt
+	STAGE_DIR=$(@D) PREV_DB=$(HOLD_ECO_DB) $(PNR_RUN) flow/fill.tcl 2>&1 | tee $(@D)/log.txt
 
 # 13. Final database, DEF, netlist and parasitics, and the GDS
 FINAL_DIR = $(FLOW_DIR)/final
@@ -465,12 +494,14 @@ $(ROUTED_PICTURE): $(PICTURE_DIR)/routed.sha
 		$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(@D)/routed_log.txt
 	test -s $@
 
-.PHONY: cts post-cts route-global route fill final gds routed-picture
+.PHONY: cts scan-reorder post-cts route-global route hold-eco fill final gds routed-picture
 routed-picture: $(ROUTED_PICTURE)
 cts: $(CTS_DB)
+scan-reorder: $(REORDER_DB)
 post-cts: $(POST_CTS_DB)
 route-global: $(GROUTE_DB)
 route: $(ROUTE_DB)
+hold-eco: $(HOLD_ECO_DB)
 fill: $(FILL_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
@@ -482,21 +513,22 @@ CLOCKS_DIR = $(FLOW_DIR)/clocks
 
 define clock_report
 	@echo "clock report, $(1) mode, $(2) corner"
-	@STAGE_DB=$(5)/$(DESIGN).odb MODE_SDC=$(3) CORNER=$(2) CORNER_LIBS='$(4)' PARASITICS=$(5)/$(DESIGN).spef \
+	@STAGE_DB=$(5)/$(DESIGN).odb MODE_SDC=$(3) CORNER=$(2) CORNER_LIBS='$(4)' PARASITICS=$(7) \
 		REPORT=$(6)/clocks_$(1)_$(2).txt $(PNR_RUN) flow/clock_report.tcl > $(6)/clocks_$(1)_$(2).log 2>&1 \
 		|| { tail -n 20 $(6)/clocks_$(1)_$(2).log; exit 1; }
 endef
 
-# The clock check of the final folder $(1), with its reports in $(2): $(call clock_checks,FINAL,REPORTS)
+# The clock check of the stage folder $(1), with its reports in $(2), on the stage's SPEF unless $(3) names
+# an estimate (placement or global_route): $(call clock_checks,STAGE,REPORTS[,ESTIMATE])
 define clock_checks
 	mkdir -p $(2)
 	rm -f $(2)/clocks_*.txt
-	$(call clock_report,func,slow,$(FUNC_SDC),$(SLOW_LIBS),$(1),$(2))
-	$(call clock_report,func,typical,$(FUNC_SDC),$(TYPICAL_LIBS),$(1),$(2))
-	$(call clock_report,func,fast,$(FUNC_SDC),$(FAST_LIBS),$(1),$(2))
-	$(call clock_report,shift,slow,$(SHIFT_SDC),$(SLOW_LIBS),$(1),$(2))
-	$(call clock_report,shift,typical,$(SHIFT_SDC),$(TYPICAL_LIBS),$(1),$(2))
-	$(call clock_report,shift,fast,$(SHIFT_SDC),$(FAST_LIBS),$(1),$(2))
+	$(call clock_report,func,slow,$(FUNC_SDC),$(SLOW_LIBS),$(1),$(2),$(or $(3),$(1)/$(DESIGN).spef))
+	$(call clock_report,func,typical,$(FUNC_SDC),$(TYPICAL_LIBS),$(1),$(2),$(or $(3),$(1)/$(DESIGN).spef))
+	$(call clock_report,func,fast,$(FUNC_SDC),$(FAST_LIBS),$(1),$(2),$(or $(3),$(1)/$(DESIGN).spef))
+	$(call clock_report,shift,slow,$(SHIFT_SDC),$(SLOW_LIBS),$(1),$(2),$(or $(3),$(1)/$(DESIGN).spef))
+	$(call clock_report,shift,typical,$(SHIFT_SDC),$(TYPICAL_LIBS),$(1),$(2),$(or $(3),$(1)/$(DESIGN).spef))
+	$(call clock_report,shift,fast,$(SHIFT_SDC),$(FAST_LIBS),$(1),$(2),$(or $(3),$(1)/$(DESIGN).spef))
 	python3 scripts/clock_summary.py --reports $(2) --skew-limit $(CLOCK_SKEW_LIMIT) \
 		--slew-limit $(CLOCK_SLEW_LIMIT) --port-offset-pct $(PORT_OFFSET_PCT) \
 		--port-offset-limit $(PORT_OFFSET_LIMIT) | tee $(2)/summary.txt
@@ -505,14 +537,18 @@ endef
 check-clocks: $(FINAL_DB)
 	$(call clock_checks,$(FINAL_DIR),$(CLOCKS_DIR))
 
-.PHONY: check-clocks
+# The same check on the global routes, to judge a change of the tree before detailed routing
+check-clocks-route-global: $(GROUTE_DB)
+	$(call clock_checks,$(GROUTE_DIR),$(GROUTE_DIR)/clocks,global_route)
+
+.PHONY: check-clocks check-clocks-route-global
 
 # Checks of the routed layout, after the stage variables above
 check-route: $(FINAL_DB)
-	python3 scripts/route_check.py --route-log $(ROUTE_DIR)/log.txt --reports $(FINAL_DIR)
+	python3 scripts/route_check.py --route-log $(ROUTE_DIR)/log.txt $(HOLD_ECO_DIR)/log.txt --reports $(FINAL_DIR)
 
 check-scan-shift: $(FINAL_DB)
-	SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v CHAIN_TABLE=$(STITCH_DIR)/chains.txt bash tools/own_scan_shift.sh
+	SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v CHAIN_TABLE=$(CHAIN_TABLE) bash tools/own_scan_shift.sh
 
 # The final netlist against the RTL with scan held off, and the same proof on a copy with one gate
 # changed, which must fail

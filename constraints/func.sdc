@@ -5,6 +5,8 @@ create_clock -name clk -period 739.82 [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 22 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# Clock-path slew of 50 ps at every pin of the tree, 10 ps under sign-off's 60 ps at the clock pins
+set_max_transition -clock_path 50 [all_clocks]
 
 # derates
 set_timing_derate -early -cell_delay -net_delay 0.95

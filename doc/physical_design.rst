@@ -327,6 +327,11 @@ layout the ``clk`` tree has 607 buffers (460 ``BUFx12``, 78 ``BUFx8``, 69
 registers) or ten buffers (6,475) from the pin. ``apb_clk`` has 13 buffers in
 two levels for its 97 registers.
 
+Release 1.2 builds the tree from ``BUFx8`` and ``BUFx12`` alone. The tree
+builder cannot keep the 60 um everywhere (it reports cells up to 96 um apart),
+and on the 1.2 netlist a ``BUFx4`` that drove a 105 um net gave 55 ps of slew
+at its own output at SS.
+
 The SRAMs ask 50 ps of hold at every corner. Balanced with the registers, they
 would need several hold buffers on each of their 2,436 inputs, so each SRAM is
 clocked ahead instead. Once the tree stands, the gate in front of the SRAMs
@@ -336,6 +341,19 @@ buffer and its loads. The stages near the gates are 25 to 50 ps long, so the
 lead is coarse. At the tree stage of flow-14 it came to 51.9 ps for the
 covariance banks and 27.3 ps for the estimate banks, whose gates moved up two
 buffers, and 17.9 ps for the coefficient bank, whose gate moved up one.
+
+On the 1.2 netlist the halfway place left the gate's own weak output 50 to
+70 um of wire to the first buffer below it, which read up to 80 ps of slew at
+SS, and the taps that lay nearest in arrival gave the SRAMs leads of only -9 to
++23 ps.
+Release 1.2 therefore places the gate beside its loads and carries the clock
+from the tap through ``BUFx12`` repeaters at most ``CTS_BUFFER_DISTANCE``
+apart, the first beside the tap's buffer, so that the tap's net grows by no
+more than a pin. A far tap can lose in wire what it gains in arrival, so the
+taps of the branch are tried in turn, each timed with its repeaters, from the
+nearest up to the first that reaches the lead, and the one nearest the lead is
+kept. The tree stage logs each SRAM's lead and writes them to
+``sram_clocks.txt``.
 
 .. list-table:: Clock arrival at the sinks, ps (own checks on flow-14)
    :header-rows: 1
@@ -385,6 +403,14 @@ layout of flow-15, sign-off run whole6 read a clock skew of 22.6 ps and a
 port skew of 11.1 ps, each the worst over corners and modes, and a slew of
 28.8 ps at the registers at TT.
 
+From release 1.2 on, both mode SDCs give the same bound as a clock-path limit
+(``set_max_transition -clock_path 50``), so the tree builder aims at it and the
+clock check holds every pin of the tree to it at all three corners in both
+modes. ``make check-clocks-route-global`` runs the check on the global routes,
+to judge a change of the tree before detailed routing. Their estimate of the
+upper tree reads higher than the extraction: on the 1.2 netlist the worst pin
+read 49.7 ps at SS on the global routes and 40.4 ps on the final layout.
+
 Scan chains
 -----------
 
@@ -397,6 +423,24 @@ chains are numbered from south to north by the mean height of their flops, as
 the scan pins are on the west edge, so the number of the ``apb_clk`` chain
 follows the placement of its registers and can change from one layout to the
 next (chain 7 in flow-14). No chain ends on the first stage of a synchronizer.
+
+A link between two flops with different clock arrivals loses the difference on
+hold when it runs into the later one, and its two clock paths part high in the
+tree, where the early and late derates do not cancel. In release 1.0, 9,750 of
+the 10,854 hold buffers fed scan inputs (``make check-hold-buffers``). From
+release 1.2 on, the chains are therefore stitched anew once the tree stands
+(stage 8.1, ``flow/scan_reorder.tcl``). Every link either stays in one clock
+leaf (the flops on one net of the tree) or runs into a flop that is clocked no
+later at FF. Each chain keeps its ports, clock and length from the scan
+stitch. The leaves of a clock are taken latest first and shared out to its
+chains, so that a chain holds leaves of about one arrival. The chain visits
+them along a short path from ``scan_in[i]`` out into the die and back to
+``scan_out[i]``, and walks the flops of each leaf by place, entering at one
+that is clocked no later than the flop before it. On the 1.2 netlist this left
+about 600 links that change leaf, against 7,000 after the stitch, for about
+the same scan wire (44 mm). The stage writes the chain table that the
+scan-shift check reads (``8_1_scan_reorder/chains.txt``) and the figures of
+each chain (``links.txt``).
 
 .. list-table:: Chains of flow-14
    :header-rows: 1
@@ -487,6 +531,28 @@ FF, in functional and then in shift mode. The routed layout reads a few ps
 less than the repairs' estimate, so the margin is set well above the +10 ps
 that the chip needs. With 10 ps, the layout of flow-10 read only +5.0 ps at FF
 (sign-off run whole3), into an SRAM write input. Flow-14 uses 18 ps.
+
+Release 1.2 aims at 11 ps. With the chains stitched along the tree (see Scan
+chains), the routed layout reads hold within 1 ps of the repairs' aim, where
+release 1.0 lost 4.4 ps (18 ps aimed, +13.6 ps read). On the 1.2 netlist, hold
+at FF read +11.2 ps on the global routes and +10.8 ps on the routed layout
+before the repair below, and an aim of 13 ps gave +13.1 and +12.1 ps. The hold
+repairs may take the kit's delay cells (``HB1xp67`` to ``HB4xp67``,
+``HOLD_DELAY_CELLS``), which ``DONT_USE`` bars through its ``*xp*`` pattern.
+Only the hold repairs lift that bar, so setup repair never takes them.
+
+A last hold repair runs on the routed layout (stage 11.1,
+``flow/hold_eco.tcl``), so that the bar no longer rests on a margin for what
+routing moves. OpenROAD extracts the routed DEF as sign-off does, and every
+input that misses ``ROUTED_HOLD_MARGIN`` (11 ps) at FF in either mode gets
+delay cells in front of it. The new cells are placed beside their inputs with
+every other cell held, and only their nets are routed again. An input whose
+setup slack at SS is under 80 ps, more than the largest delay cell adds there,
+is left as it is and named in the log.
+
+``make check-hold-buffers`` counts the hold cells of the final netlist by the
+inputs that they serve (scan input, SRAM input or other) and fails above
+5,427, half the count of release 1.0.
 
 .. list-table:: Worst slack of the final layout of flow-14, ps
    :header-rows: 1

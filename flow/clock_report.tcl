@@ -1,4 +1,4 @@
-# Clock tree of the final layout in one mode at one corner
+# Clock tree of a layout in one mode at one corner, on the final parasitics or an estimate
 read_db $::env(STAGE_DB)
 foreach lib $::env(CORNER_LIBS) {
   read_liberty $lib
@@ -25,7 +25,13 @@ proc set_max_transition {args} {
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(PARASITICS)
+if {$::env(PARASITICS) in {placement global_route}} {
+  source $::env(RC_TCL)
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  estimate_parasitics [dict get {placement -placement global_route -global_routing} $::env(PARASITICS)]
+} else {
+  read_spef $::env(PARASITICS)
+}
 
 proc mid_arrival {pin} {
   expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}

@@ -79,16 +79,27 @@ SPARE_TIE_FANOUT = 8
 CLOCK_WIRE_LAYER = M5
 CLOCK_MIN_LAYER = M4
 CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
-CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+# No BUFx4: the tree builder gave it nets of up to 100 um, which came near the 50 ps bound at SS.
+CTS_BUFFERS = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 CTS_MAX_SKEW = 30
-# Longest wire between two cells of the tree (um). Without it one 125 um wire inside a gated
-# branch read 52.9 ps of slew at TT.
+# Longest wire between two cells of the tree (um), also the pitch of the buffers that repeat the
+# wire to a moved SRAM gate. Without it one 125 um wire inside a gated branch read 52.9 ps of slew
+# at TT.
 CTS_BUFFER_DISTANCE = 60
 SRAM_CLOCK_LEAD = 50
 
-# Repairs after the tree, slow corner for setup and fast for hold
+# Repairs after the tree, slow corner for setup and fast for hold. With the chains stitched along the
+# tree, the routed layout reads hold within 1 ps of the repairs' aim, and the routed hold repair below
+# takes what falls short.
 SETUP_MARGIN = 0
-HOLD_MARGIN = 18
+HOLD_MARGIN = 11
+# Delay cells for hold repair alone. DONT_USE bars them through its *xp* pattern, and only the hold
+# repairs lift that bar, so setup repair never takes them.
+HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# Hold on the routed layout at FF, by OpenROAD's extraction: the +10 ps that the chip needs and 1 ps for
+# the wires of the cells that the change adds
+ROUTED_HOLD_MARGIN = 11
 
 # Routing and fill
 ROUTER_CPUS = 0-7
@@ -101,6 +112,9 @@ CLOCK_SKEW_LIMIT = 60
 CLOCK_SLEW_LIMIT = 50
 PORT_OFFSET_PCT = 5
 PORT_OFFSET_LIMIT = 30
+
+# Hold cells of the final netlist, half the count of release 1.0
+HOLD_BUFFER_LIMIT = 5427
 
 # Floorplan check
 UTILIZATION_TOLERANCE = 0.5

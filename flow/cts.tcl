@@ -89,21 +89,6 @@ proc prune {net} {
   }
 }
 
-# The net of a branch whose arrival is nearest to the aim, and how many nets above the first it lies
-proc nearest {up aim} {
-  set best ""
-  set levels 0
-  foreach entry $up {
-    lassign $entry net at
-    set miss [expr {abs($at - $aim)}]
-    if {$best eq "" || $miss < [lindex $best 0]} {
-      set best [list $miss $net $levels]
-    }
-    incr levels
-  }
-  lrange $best 1 2
-}
-
 set srams [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]
 
 # Gate copies for SRAMs beside registers
@@ -146,7 +131,76 @@ foreach inst $srams {
   dict set balanced $inst [arrival $inst clk]
 }
 
-# Each gate's clock pin moves to the net whose arrival lies the lead ahead
+# Each gate's clock pin moves up the tree to the tap that clocks its SRAMs nearest the lead ahead. The
+# gate then stands by its loads, so that its own weak output drives a short wire, and tree buffers
+# repeat the wire from the tap at most CTS_BUFFER_DISTANCE apart, the first beside the tap's buffer so
+# that the tap's net grows by no more than a pin. A far tap can lose in wire what it gains in arrival,
+# so the taps of the branch are tried in turn, from the nearest up to the first that reaches the lead,
+# and the best is kept.
+proc hang {gate tap} {
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr loads
+  }
+  set gate_x [expr {$sum_x / $loads}]
+  set gate_y [expr {$sum_y / $loads}]
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+
+  set repeaters {}
+  set net $tap
+  set tap_driver [driver_of $tap]
+  if {$tap_driver ne "NULL"} {
+    lassign [$tap_driver getAvgXY] found tap_x tap_y
+    set span [expr {abs($gate_x - $tap_x) + abs($gate_y - $tap_y)}]
+    set count [expr {int(ceil($span / ($::env(CTS_BUFFER_DISTANCE) * double($::dbu))))}]
+    if {$count < 2} {
+      set count 0
+    }
+    for {set k 0} {$k < $count} {incr k} {
+      set name "[$gate getName]_repeat_[expr {$k + 1}]"
+      set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster [lindex $::tree_buffers 0]] $name]
+      [$buffer findITerm A] connect $net
+      # A net may not share its instance's name: the netlist readers of sign-off refuse that.
+      set net [odb::dbNet_create $::block "${name}_clock"]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      set share [expr {double($k) / $count}]
+      $buffer setLocation [expr {round($tap_x + $share * ($gate_x - $tap_x))}] [expr {round($tap_y + $share * ($gate_y - $tap_y))}]
+      $buffer setPlacementStatus PLACED
+      lappend repeaters $buffer
+    }
+  }
+  $clock_pin connect $net
+  return $repeaters
+}
+
+proc unhang {gate repeaters net location} {
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  set nets [lmap buffer $repeaters { [$buffer findITerm Y] getNet }]
+  foreach buffer $repeaters {
+    odb::dbInst_destroy $buffer
+  }
+  foreach repeated $nets {
+    odb::dbNet_destroy $repeated
+  }
+  $clock_pin connect $net
+  $gate setLocation {*}$location
+}
+
+proc mean_arrival {insts} {
+  expr {[tcl::mathop::+ {*}[lmap inst $insts { arrival $inst clk }]] / double([llength $insts])}
+}
+
 set done {}
 set moved {}
 foreach inst $srams {
@@ -155,33 +209,37 @@ foreach inst $srams {
   set below [sinks_below [[$gate findITerm GCLK] getNet]]
   if {[lsearch -exact -not [lmap iterm $below { [[$iterm getInst] getMaster] isBlock }] 1] >= 0} continue
   lappend done $gate
+  set members [lmap iterm $below { $iterm getInst }]
   set clock_pin [$gate findITerm CLK]
   set old [$clock_pin getNet]
-  lassign [nearest [branch $old] [expr {[arrival $gate CLK] - $lead}]] tap levels
-  $clock_pin disconnect
-  $clock_pin connect $tap
-  prune $old
+  set location [$gate getLocation]
+  set goal [expr {[tcl::mathop::+ {*}[lmap member $members { dict get $balanced $member }]] / double([llength $members]) - $lead}]
 
-  # The tap's buffer can lie 100 um or more from the SRAMs, and one wire over all of it gave a clock
-  # slew of 57 ps at the typical corner. The gate goes halfway, so that it repeats the wire.
-  set tap_driver [driver_of $tap]
-  if {$tap_driver ne "NULL"} {
-    set sum_x 0
-    set sum_y 0
-    set loads 0
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      lassign [$iterm getAvgXY] found x y
-      incr sum_x $x
-      incr sum_y $y
-      incr loads
+  set best [list $lead $old -1]
+  set levels 0
+  foreach entry [branch $old] {
+    set tap [lindex $entry 0]
+    set repeaters [hang $gate $tap]
+    estimate_parasitics -placement
+    set fed [mean_arrival $members]
+    if {abs($fed - $goal) < [lindex $best 0]} {
+      set best [list [expr {abs($fed - $goal)}] $tap $levels]
     }
-    lassign [$tap_driver getAvgXY] found x y
-    $gate setLocation [expr {($x + $sum_x / $loads) / 2}] [expr {($y + $sum_y / $loads) / 2}]
-    $gate setPlacementStatus PLACED
+    unhang $gate $repeaters $old $location
+    incr levels
+    if {$fed <= $goal} break
   }
-  foreach iterm $below {
-    dict set moved [$iterm getInst] "gate [$gate getName] moved up past [expr {$levels + 1}] tree buffers"
+
+  lassign $best miss tap levels
+  if {$levels < 0} {
+    set how "gate [$gate getName] kept in place"
+  } else {
+    set repeaters [hang $gate $tap]
+    prune $old
+    set how "gate [$gate getName] moved up past [expr {$levels + 1}] tree buffers, [llength $repeaters] repeaters"
+  }
+  foreach member $members {
+    dict set moved $member $how
   }
 }
 

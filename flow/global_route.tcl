@@ -8,8 +8,14 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+if {[llength $::env(HOLD_DELAY_CELLS)]} {
+  unset_dont_use $::env(HOLD_DELAY_CELLS)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 source flow/shift_hold.tcl
+if {[llength $::env(HOLD_DELAY_CELLS)]} {
+  set_dont_use $::env(HOLD_DELAY_CELLS)
+}
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -22,8 +22,16 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# Hold, with the delay cells
+if {[llength $::env(HOLD_DELAY_CELLS)]} {
+  unset_dont_use $::env(HOLD_DELAY_CELLS)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 source flow/shift_hold.tcl
+if {[llength $::env(HOLD_DELAY_CELLS)]} {
+  set_dont_use $::env(HOLD_DELAY_CELLS)
+}
 
 detailed_placement
 check_placement -verbose

@@ -22,7 +22,8 @@ def pending_keys(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--route-log", default="build/flow/11_detail_route/log.txt")
+    parser.add_argument("--route-log", nargs="+", default=["build/flow/11_detail_route/log.txt"],
+                        help="logs of every routing step, the last count of each must be 0")
     parser.add_argument("--reports", default="build/flow/final")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
@@ -30,17 +31,17 @@ def main():
     problems = []
     listed = pending_keys(Path(args.pending))
 
-    # router violations, from the last count the router printed
-    log = Path(args.route_log)
-    if not log.exists():
-        problems.append(f"missing {log}")
-    else:
+    # router violations, from the last count the router printed in each log
+    for log in map(Path, args.route_log):
+        if not log.exists():
+            problems.append(f"missing {log}")
+            continue
         counts = re.findall(r"Number of violations = (\d+)", log.read_text())
         if not counts:
             problems.append(f"no violation count in {log}")
         elif int(counts[-1]) != 0:
             if "serpens_csi:routing" not in listed:
-                problems.append(f"router violations: {counts[-1]}")
+                problems.append(f"router violations: {counts[-1]} ({log})")
         else:
             print(f"router violations: 0 ({log})")
 

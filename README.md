@@ -146,10 +146,11 @@ Known weak points:
 * SRAM timing, power and IR drop rest on the macros' typical-only abstract
   views, so they are estimates. DRC runs on a sample of the die's windows in
   each run; further seeds are recorded in `runs/signoff-03-closure.rst`.
-* The clock-path slew bound of the specification holds at TT. At SS the
-  worst clock-path pin reads 51.7 ps, and no SDC sets a clock-path limit. A
-  metal-only change cannot rebuild the tree, so this waits for a release that
-  may change the base layers.
+* In releases 1.0 and 1.1 the clock-path slew bound of the specification
+  holds at TT only: at SS the worst clock-path pin reads 51.7 ps. A metal-only
+  change cannot rebuild the tree. From release 1.2 on, both mode SDCs set the
+  bound as a clock-path limit, and the flow builds the tree to it at every
+  corner (*Serpens-CSI physical design*, section "Clock tree").
 * In release 1.1 the bench's model of the interrupt registers does not know a
   bit while its event's arrival window is open; such `STATUS` reads are
   compared with `irq` in their setup cycle alone. No mutant of the draw falls
