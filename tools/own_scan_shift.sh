@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 out=${SCAN_OUT:-build/own/scan_shift}
 design=${SCAN_DESIGN:-design.json}
 source_netlist=${SCAN_NETLIST:-build/flow/final/serpens_csi.v}
-source_chains=${CHAIN_TABLE:-build/flow/6_scan_stitch/chains.txt}
+source_chains=${CHAIN_TABLE:-build/flow/8_1_scan_reorder/chains.txt}
 seed=${SEED:-1}
 cut_chain=
 case "${1:-}" in
