@@ -29,6 +29,7 @@ CHECKS = [
     ("scan-shift", "make check-scan-shift", 30),
     ("equiv", "make check-equiv", 60),
     ("vt-share", "make check-vt", 5),
+    ("hold-buffers", "make check-hold-buffers", 5),
     ("accumulator-loops", "make check-accumulator-loops", 60),
 ]
 
@@ -36,7 +37,8 @@ CHECKS = [
 # coverage on 1 to 2 and the short RTL checks on 2. Within a lane the checks run in this order.
 # Every make target of the layout lane rewrites the same stage stamps, so two of them must never run at once.
 LANES = [
-    ["flow", "early", "floorplan", "route", "clocks", "views", "scan-shift", "equiv", "vt-share", "accumulator-loops"],
+    ["flow", "early", "floorplan", "route", "clocks", "views", "scan-shift", "equiv", "vt-share", "hold-buffers",
+     "accumulator-loops"],
     ["function-coverage"],
     ["function-mutants"],
     ["model", "function-bench", "iteration-latency", "cfg-copy", "gate-idle", "unit-cov", "reset-xcheck"],
@@ -49,7 +51,7 @@ GROUPS = {"function": ["function-bench", "function-mutants", "function-coverage"
 
 # The project's own checks that follow a whole sign-off run, on the layout that it judged
 OWN = ["iteration-latency", "cfg-copy", "gate-idle", "reset-xcheck", "floorplan", "route", "clocks", "views", "scan-shift",
-       "equiv", "vt-share", "accumulator-loops"]
+       "equiv", "vt-share", "hold-buffers", "accumulator-loops"]
 
 print_lock = threading.Lock()
 running = set()
