@@ -13,7 +13,9 @@ Figures name the run that made them. They come from run flow-14 (commit
 ce44b1c) and from the project's own checks on it. The closing layout, run
 flow-15 (commit cf9a63a), differs from it only in the names of the spare
 cells' tie nets, with the same final timing. The power, IR drop and DRC
-figures are from sign-off run whole6 on the layout of flow-15 and say so.
+figures are from sign-off run whole6 on the layout of flow-15 and say so. The
+section "Release 1.2" gives what release 1.2 changes, and its figures name
+the 1.2 runs.
 
 Views
 -----
@@ -66,6 +68,62 @@ shift-mode SDC. At 100 MHz it leaves a setup slack of +4,255.1, +4,451.1 and
 The kit's extraction rules hold one corner, so the three parasitics files carry
 the same RC. Chip-level flat timing reads the netlist, one of them and the SDC
 of the mode.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of the release 1.1 function on the same outline,
+pins, pin order, macro placement and power grid, built to cut power. It reads
+the same ``ID`` (0x53430101), since software sees the same registers and
+behaviour. Each SRAM is now clocked only in its access cycles through a clock
+gate of its own, 44 register groups have gates of their own, the scan chains
+are stitched anew after the clock tree, and hold is repaired with delay cells
+(:doc:`specification`, section "Clocks and resets", and :doc:`physical_design`).
+
+.. list-table:: What release 1.2 changes for the chip (release 1.0: sign-off run whole6; 1.2: run flow-16 and power run r12-power2)
+   :header-rows: 1
+
+   * - item
+     - release 1.0 and 1.1
+     - release 1.2
+   * - power on the workload at TT (estimate)
+     - 114.6 mW
+     - 76.7 mW
+   * - of it SRAM (46.0 mW the limits' fixed share)
+     - 77.5 mW
+     - 49.2 mW
+   * - sequential, clock, combinational
+     - 16.3, 6.6, 14.3 mW
+     - 11.2, 5.3, 11.0 mW
+   * - leakage at TT
+     - 2.10 mW
+     - 2.04 mW
+   * - ``clk`` insertion in the timing models, SS / TT / FF
+     - 361.8 / 275.9 / 220.8 ps
+     - 430.5 / 322.8 / 258.8 ps
+   * - ``apb_clk`` insertion, SS / TT / FF
+     - 61.6 / 47.6 / 40.0 ps
+     - 86.4 / 65.6 / 54.7 ps
+   * - hold slack inside the block, FF
+     - +13.6 ps
+     - +11.1 ps
+   * - pins, pin order, LEF abstract
+     - as listed below
+     - equal to 1.0's
+   * - scan chains
+     - 16, stitched by place
+     - 16 on the same ports, stitched anew by clock leaf: patterns must be
+       generated from the 1.2 netlist
+
+The timing models change with the deeper tree. The clock-to-output arcs of
+the ``clk`` outputs grow by up to 137 ps at SS (``est_ready``), 101 ps at TT
+and 81 ps at FF, and the hold constraints of the inputs by up to 46 ps at FF,
+since both follow the register arrival, which the gates moved later. The
+chip's clock tree must be balanced again to the new insertion, from the
+models in ``views/`` (compared with 1.0's models by the views comparison of
+commit 9b3c2c2, ``eco/compare_views.py``, on the committed files). Both
+view SDCs now carry the clock-path slew limit of 50 ps. The netlist,
+parasitics and GDS of 1.2 replace 1.0's and 1.1's as a whole.
 
 Release 1.1
 -----------
