@@ -41,3 +41,4 @@ signoff-11,2026-12-25,9b3c2c2,make release,36.8,0,13.6,0,0,38050,124940,"release
 ci-05,2026-12-25,187b7e7,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, alone on the machine: 24 passed, 0 failed in 28 min 0 s"
 synth-08,2026-12-25,a4a05a5,synthesis,23.8,0,,,,33572.4,91360,"LANES=4, register groups behind 44 clock gates of their own (uncommitted RTL on a4a05a5); 17823 registers, 69 ICGx2; before the change 104268 cells, 34573.2 um2, 15.2 ps; slack is the estimate of the layout"
 proofs-02,2026-12-25,9ff1bfa,survivor proofs,,,,,,,,"scripts/prove_survivors.sh with the M105 proof on z3 at depth 2 (uncommitted scripts on 9ff1bfa): M101, M104 and M105 proved equivalent, M105 in 391 s; SURVIVOR PROOFS PASS in 13 min 5 s; self-test passes in 115 s, the every-lane mutant fails the M105 proof on helper_capture at step 1. On 41d59d8 (register clock gates) the M101 and M105 mutations no longer match"
+equiv-01,2026-12-25,f8d7609,release equivalence,,,,,,,,"tools/own_release_equiv.sh on the merged RTL: its synthesis (stages) is EQUIVALENT to the RTL of 9b3c2c2 with eco/rtl.patch (release 1.1), from reset with scan held off, 33 s with the synthesis; tools/own_equiv.sh at f8d7609 proves that synthesis equal to the merged RTL (EQUIV PASS); self-test against 9b3c2c2 without its patch (release 1.0): NOT-EQUIVALENT at apb_prdata[0]"
