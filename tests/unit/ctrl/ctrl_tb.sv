@@ -16,6 +16,7 @@ module ctrl_tb;
   localparam logic [11:0] REPORTS = 12'h018;
 
   localparam logic [31:0] CFG_RESET = 32'h2213_0120;
+  localparam logic [31:0] BLOCK_ID = 32'h5343_0101;
 
   logic clk;
   logic apb_clk;
@@ -374,12 +375,139 @@ module ctrl_tb;
     end
   end
 
+  // STATUS.IRQ model
+  // INT_STATUS bits are set by core events and cleared by writes of 1,
+  // INT_ENABLE is written from the bus, and irq is their registered OR. An
+  // event takes an uncertain number of apb_clk cycles through the
+  // synchronizers, so its bit is unknown for EVENT_WINDOW cycles after the
+  // toggle changes, and stays unknown when a clearing write, a second change
+  // or the quiet time after an APB reset falls inside that window.
+  localparam int EVENT_WINDOW = 6;
+  localparam int QUIET_CYCLES = 4;
+
+  logic [2:0] model_status;
+  logic [2:0] model_status_known;
+  logic [2:0] model_enable;
+  logic       model_enable_known;
+  logic       model_irq;
+  logic       model_irq_known;
+  logic [2:0] model_toggles;
+  logic [2:0] window_spoiled;
+  int         window_left [3];
+  int         quiet_left;
+  int         status_by_model;
+  int         status_by_sample;
+
+  initial begin : irq_model
+    logic [2:0] toggles;
+    logic [2:0] enabled_set;
+    logic [2:0] enabled_open;
+    logic [2:0] clear;
+    logic       write_done;
+    logic       quiet;
+
+    model_status = 3'd0;
+    model_status_known = 3'd0;
+    model_enable = 3'd0;
+    model_enable_known = 1'b0;
+    model_irq = 1'b0;
+    model_irq_known = 1'b0;
+    model_toggles = 3'd0;
+    window_spoiled = 3'd0;
+    window_left = '{0, 0, 0};
+    quiet_left = 0;
+    status_by_model = 0;
+    status_by_sample = 0;
+
+    forever begin
+      @(posedge apb_clk);
+
+      // irq from the state ahead of this edge
+      enabled_set = model_status & model_status_known & model_enable;
+      enabled_open = ~model_status_known & model_enable;
+      model_irq = |enabled_set;
+      model_irq_known = model_enable_known && (enabled_set != 3'd0 || enabled_open == 3'd0);
+
+      // bus writes that complete at this edge
+      write_done = psel && penable && pready && pwrite && !pslverr;
+      clear = (write_done && paddr[11:2] == INT_STATUS[11:2]) ? pwdata[2:0] : 3'd0;
+      if (write_done && paddr[11:2] == INT_ENABLE[11:2]) begin
+        model_enable = pwdata[2:0];
+        model_enable_known = 1'b1;
+      end
+
+      if (apb_rst !== 1'b0) begin
+        quiet = 1'b1;
+        quiet_left = QUIET_CYCLES;
+      end else begin
+        quiet = quiet_left > 0;
+        if (quiet_left > 0) begin
+          quiet_left--;
+        end
+      end
+
+      toggles = {degenerate_toggle, reset_toggle, done_toggle};
+      for (int b = 0; b < 3; b++) begin
+        if (toggles[b] !== model_toggles[b]) begin
+          window_spoiled[b] = window_left[b] > 0;
+          window_left[b] = EVENT_WINDOW;
+          model_status_known[b] = model_status_known[b] & model_status[b];
+        end else if (window_left[b] > 0) begin
+          window_left[b]--;
+          if (window_left[b] == 0) begin
+            model_status[b] = 1'b1;
+            model_status_known[b] = !window_spoiled[b];
+          end
+        end
+        if (window_left[b] > 0 && (clear[b] || quiet)) begin
+          window_spoiled[b] = 1'b1;
+        end
+        if (clear[b]) begin
+          model_status[b] = 1'b0;
+          model_status_known[b] = window_left[b] == 0;
+        end
+        if (quiet) begin
+          model_status[b] = 1'b0;
+          model_status_known[b] = 1'b1;
+        end
+      end
+      model_toggles = toggles;
+
+      if (apb_rst !== 1'b0) begin
+        model_enable = 3'd0;
+        model_enable_known = 1'b1;
+      end
+    end
+  end
+
+  // A STATUS read returns irq as it was in the cycle in which the access was
+  // taken. Where the model cannot know the bit, the read is held to irq as
+  // sampled in that cycle.
+  task automatic check_status_irq(input logic read_irq, input logic taken_irq,
+                                  input logic taken_model, input logic taken_known);
+    logic want;
+    if (taken_known) begin
+      want = taken_model;
+      status_by_model++;
+    end else begin
+      want = taken_irq;
+      status_by_sample++;
+    end
+    if (read_irq !== want) begin
+      fail($sformatf("STATUS.IRQ read %b, expected %b from the %s", read_irq, want,
+                     taken_known ? "model" : "irq sampled in the access cycle"));
+    end
+  endtask
+
   // APB master
   bit expect_wait = 1'b0;
 
   task automatic apb_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic err);
-    int waits;
+    int   waits;
+    logic taken_irq;
+    logic taken_model;
+    logic taken_known;
     @(posedge apb_clk);
     #1;
     psel = 1'b1;
@@ -387,6 +515,10 @@ module ctrl_tb;
     pwrite = write;
     paddr = addr;
     pwdata = wdata;
+    @(negedge apb_clk);
+    taken_irq = irq;
+    taken_model = model_irq;
+    taken_known = model_irq_known;
     @(posedge apb_clk);
     #1;
     penable = 1'b1;
@@ -396,6 +528,9 @@ module ctrl_tb;
       if (pready === 1'b1) begin
         break;
       end
+      taken_irq = irq;
+      taken_model = model_irq;
+      taken_known = model_irq_known;
       waits++;
       if (waits > 1000) begin
         fail("access never completed");
@@ -404,6 +539,9 @@ module ctrl_tb;
     end
     rdata = prdata;
     err = pslverr;
+    if (!write && addr[11:2] == STATUS[11:2]) begin
+      check_status_irq(rdata[1], taken_irq, taken_model, taken_known);
+    end
     if (waits != 0 && !expect_wait) begin
       fail($sformatf("access to %h took %0d wait states", addr, waits));
     end
@@ -436,6 +574,14 @@ module ctrl_tb;
     read_reg(addr, data);
     if (data !== want) begin
       fail($sformatf("read %h: %h, expected %h", addr, data, want));
+    end
+  endtask
+
+  task automatic check_status(input logic busy_want);
+    logic [31:0] data;
+    read_reg(STATUS, data);
+    if ({data[31:2], data[0]} !== {30'd0, busy_want}) begin
+      fail($sformatf("read STATUS: %h, expected BUSY %b", data, busy_want));
     end
   endtask
 
@@ -526,12 +672,12 @@ module ctrl_tb;
     $display("registers and PSLVERR");
     check_reg(CTRL, 32'd0);
     check_reg(CFG, CFG_RESET);
-    check_reg(STATUS, 32'd0);
+    check_status(1'b0);
     check_reg(INT_STATUS, 32'd0);
     check_reg(INT_ENABLE, 32'd0);
-    check_reg(ID, 32'h5343_0100);
+    check_reg(ID, BLOCK_ID);
     check_reg(REPORTS, 32'd0);
-    check_reg(12'h017, 32'h5343_0100);
+    check_reg(12'h017, BLOCK_ID);
     check_unmapped(12'h01C);
     check_unmapped(12'h020);
     check_unmapped(12'h100);
@@ -540,8 +686,8 @@ module ctrl_tb;
     write_reg(STATUS, 32'hFFFF_FFFF, 1'b1);
     write_reg(ID, 32'd0, 1'b1);
     write_reg(REPORTS, 32'hFFFF, 1'b1);
-    check_reg(STATUS, 32'd0);
-    check_reg(ID, 32'h5343_0100);
+    check_status(1'b0);
+    check_reg(ID, BLOCK_ID);
     check_reg(REPORTS, 32'd0);
 
     write_reg(INT_ENABLE, 32'hFFFF_FFFF, 1'b0);
@@ -587,13 +733,13 @@ module ctrl_tb;
     count_before = starts;
     write_reg(CTRL, 32'd1, 1'b0);
     write_reg(CFG, CFG_RESET, 1'b1);
-    check_reg(STATUS, 32'd1);
+    check_status(1'b1);
     write_reg(CTRL, 32'd0, 1'b0);
     write_reg(CFG, CFG_RESET, 1'b1);
     check_reg(CFG, config_b);
-    check_reg(STATUS, 32'd1);
+    check_status(1'b1);
     wait_status(0, 50);
-    check_reg(STATUS, 32'd0);
+    check_status(1'b0);
     write_reg(CFG, CFG_RESET, 1'b0);
     check_reg(CFG, CFG_RESET);
     check_reg(REPORTS, 32'd1);
@@ -651,13 +797,60 @@ module ctrl_tb;
     apb_idle(5);
     write_reg(CTRL, 32'd0, 1'b0);
     write_reg(CTRL, 32'd1, 1'b0);
-    check_reg(STATUS, 32'd1);
+    check_status(1'b1);
     wait_status(0, 50);
     write_reg(INT_STATUS, 32'd7, 1'b0);
     expect_no_start(3000, count_before + 1);
     write_reg(CTRL, 32'd0, 1'b0);
     phase_length = 8'd20;
     check_reg(REPORTS, 32'd6);
+    write_reg(INT_ENABLE, 32'd0, 1'b0);
+  endtask
+
+  task automatic test_status_irq();
+    int sampled_before;
+    int polls;
+    $display("STATUS.IRQ polled through DONE");
+    write_reg(INT_STATUS, 32'd7, 1'b0);
+    write_reg(INT_ENABLE, 32'd1, 1'b0);
+    check_status(1'b0);
+
+    // Poll as a driver would, until IRQ is seen. The first poll is moved by
+    // one more apb_clk cycle each report, so that some read is taken in the
+    // cycle in which INT_STATUS sets and irq has not yet followed.
+    sampled_before = status_by_sample;
+    write_reg(CFG, CFG_RESET, 1'b0);
+    for (int report = 0; report < 8; report++) begin
+      write_reg(CTRL, 32'd1, 1'b0);
+      apb_idle(report % 4);
+      polls = 0;
+      data = 32'd0;
+      while (data[1] !== 1'b1 && polls < 2000) begin
+        read_reg(STATUS, data);
+        polls++;
+      end
+      if (data[1] !== 1'b1) begin
+        fail("STATUS.IRQ never set with DONE enabled");
+      end
+      apb_idle(EVENT_WINDOW + 2);
+      check_status(1'b0);
+      write_reg(CTRL, 32'd0, 1'b0);
+      write_reg(INT_STATUS, 32'd7, 1'b0);
+      check_status(1'b0);
+    end
+    if (status_by_sample == sampled_before) begin
+      fail("no STATUS read fell in a DONE window");
+    end
+
+    // mask and unmask, each read straight after the write
+    write_reg(CTRL, 32'd1, 1'b0);
+    wait_status(0, 50);
+    write_reg(INT_ENABLE, 32'd6, 1'b0);
+    check_status(1'b0);
+    write_reg(INT_ENABLE, 32'd1, 1'b0);
+    check_status(1'b0);
+    write_reg(CTRL, 32'd0, 1'b0);
+    write_reg(INT_STATUS, 32'd7, 1'b0);
     write_reg(INT_ENABLE, 32'd0, 1'b0);
   endtask
 
@@ -750,7 +943,7 @@ module ctrl_tb;
     check_reg(CFG, config_b);
     check_reg(INT_ENABLE, 32'd7);
     check_reg(REPORTS, 32'd1);
-    check_reg(STATUS, 32'd0);
+    check_status(1'b0);
     expect_no_start(3000, starts);
     write_reg(INT_STATUS, 32'd7, 1'b0);
     write_reg(CTRL, 32'd0, 1'b0);
@@ -800,7 +993,7 @@ module ctrl_tb;
     check_reg(CFG, CFG_RESET);
     check_reg(INT_ENABLE, 32'd0);
     check_reg(REPORTS, 32'd0);
-    check_reg(STATUS, 32'd1);
+    check_status(1'b1);
     wait_status(0, 50);
     check_reg(REPORTS, 32'd1);
     if (finishes != count_before + 1 || last_copy !== config_a) begin
@@ -841,7 +1034,7 @@ module ctrl_tb;
       end
     join
     expect_wait = 1'b0;
-    if (data !== 32'h5343_0100) begin
+    if (data !== BLOCK_ID) begin
       fail("access across the APB reset returned the wrong data");
     end
     apb_idle(8);
@@ -1044,6 +1237,7 @@ module ctrl_tb;
     power_on(8);
     test_registers();
     test_reports();
+    test_status_irq();
     test_degenerate();
     test_collision();
     test_core_reset();
@@ -1054,6 +1248,8 @@ module ctrl_tb;
     test_minimum_resets();
     test_overlapping_resets();
     $display("%0d reports started, %0d finished", starts, finishes);
+    $display("STATUS reads: %0d against the model, %0d against irq in the access cycle",
+             status_by_model, status_by_sample);
     if (failures == 0) begin
       $display("PASS");
     end else begin

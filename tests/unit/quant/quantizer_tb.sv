@@ -53,6 +53,7 @@ module quantizer_tb #(
   ) u_quantizer (
     .clk            (clk),
     .rst            (rst),
+    .test_enable    (1'b0),
     .cfg_rank       (cfg_rank),
     .cfg_subbands   (cfg_subbands),
     .exponent       (exponent),
@@ -105,12 +106,16 @@ module quantizer_tb #(
   logic [255:0] load_data;
 
   sram_64x256 u_bank (
-    .clk  (clk),
-    .ce   (coef_ce | load_ce),
-    .we   (load_we),
-    .addr (coef_addr | load_addr),
-    .wd   (load_data),
-    .rd   (coef_rd)
+    .clk          (clk),
+    .reg_clk      (clk),
+    .rst          (rst),
+    .clock_enable (1'b1),
+    .test_enable  (1'b0),
+    .ce           (coef_ce | load_ce),
+    .we           (load_we),
+    .addr         (coef_addr | load_addr),
+    .wd           (load_data),
+    .rd           (coef_rd)
   );
 
   // case under test
