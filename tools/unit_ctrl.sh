@@ -42,3 +42,29 @@ grep -q '^PASS$' "$out/unit_poppy.log"
 verilator --binary --timing --timescale 1ps/1ps -j 2 -Mdir "$out/obj" --top-module ctrl_tb -f "$out/unit.f" > "$out/verilate.log"
 "$out/obj/Vctrl_tb" | tee "$out/unit_verilator.log"
 grep -q '^PASS$' "$out/unit_verilator.log"
+
+# STATUS.IRQ reading 0, as in release 1.0, or reading the OR ahead of its register must fail the bench
+for mutant in irq_zero irq_early; do
+  case $mutant in
+    irq_zero) value="1'b0" ;;
+    irq_early) value="|(int_status \& int_enable)" ;;
+  esac
+  sed "s/ADDR_STATUS: read_value = {30'd0, irq, busy_seen};/ADDR_STATUS: read_value = {30'd0, $value, busy_seen};/" \
+    rtl/apb_regs.sv > "$out/apb_regs_$mutant.sv"
+  if cmp -s rtl/apb_regs.sv "$out/apb_regs_$mutant.sv"; then
+    echo "STATUS read mux not found in apb_regs"
+    exit 1
+  fi
+  sed "s|^rtl/apb_regs.sv$|$out/apb_regs_$mutant.sv|" "$out/unit.f" > "$out/$mutant.f"
+  if poppy sim -f "$out/$mutant.f" --timescale 1ps/1ps --top ctrl_tb --seed "${SEED:-1}" > "$out/$mutant.log" 2>&1; then
+    echo "$mutant: the bench passed"
+    exit 1
+  fi
+  caught=$(grep -c 'STATUS.IRQ read' "$out/$mutant.log" || true)
+  if grep -q '^PASS$' "$out/$mutant.log" || [ "$caught" -eq 0 ]; then
+    echo "$mutant: not caught by a STATUS read"
+    exit 1
+  fi
+  echo "$mutant: $caught STATUS reads failed"
+done
+echo "passed, and both STATUS.IRQ mutants failed"

@@ -6,7 +6,8 @@ cd "$(dirname "$0")/.."
 build=build/quant
 mkdir -p "$build"
 
-rtl="rtl/serpens_pkg.sv rtl/quantizer_lane.sv rtl/quantizer.sv rtl/report_packer.sv"
+rtl="rtl/serpens_pkg.sv sim/models/ICGx2_ASAP7_75t_L.v rtl/clock_gate.sv rtl/quantizer_lane.sv rtl/quantizer.sv
+  rtl/report_packer.sv"
 bench="rtl/sram_64x256.sv sim/models/fakeram7_64x256.v tests/unit/quant/quantizer_tb.sv"
 waiver=tests/unit/quant/lint.vlt
 
