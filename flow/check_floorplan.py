@@ -184,8 +184,15 @@ def check_utilization(report, placed, swapped, masters, plan, settings):
     target = float(settings["CORE_UTILIZATION"])
     tolerance = float(settings["UTILIZATION_TOLERANCE"])
     after_swap, cells, macros = utilization(swapped, masters, core)
-    report.item(abs(after_swap - target) <= tolerance, "utilization after swap",
-                f"{after_swap:.2f}% (cells and taps {cells:.0f} um2, macros {macros:.0f} um2), target {target:g} +- {tolerance:g}")
+    figures = f"{after_swap:.2f}% (cells and taps {cells:.0f} um2, macros {macros:.0f} um2)"
+    # With the outline frozen, a netlist that needs less area than the one that sized it leaves room
+    # to spare, and only the upper side of the sizing holds.
+    if settings.get("DIE_SIZE", "").strip():
+        report.item(after_swap <= target + tolerance, "utilization after swap",
+                    f"{figures}, at most {target + tolerance:g} in the frozen outline sized for {target:g}")
+    else:
+        report.item(abs(after_swap - target) <= tolerance, "utilization after swap",
+                    f"{figures}, target {target:g} +- {tolerance:g}")
     after_place, cells, _ = utilization(placed, masters, core)
     limit = float(settings["PLACED_UTILIZATION_MAX"])
     report.item(after_place <= limit, "utilization after placement", f"{after_place:.2f}% (cells {cells:.0f} um2), at most {limit:g}")
