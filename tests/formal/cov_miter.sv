@@ -55,17 +55,18 @@ module cov_miter
 
   for (genvar l = 0; l < LANES; l++) begin : lanes
     mac_lane lane (
-      .clk     (clk),
-      .rst     (rst),
-      .a_data  (gold_out.lane_a_data[l]),
-      .b_data  (gold_out.lane_b_data[l]),
-      .b_own   (gold_out.lane_b_own[l]),
-      .b_conj  (gold_out.lane_b_conj[l]),
-      .acc_sel (gold_out.lane_acc_sel[l]),
-      .acc_op  (gold_out.lane_acc_op[l]),
-      .prod    (lane_prod[l]),
-      .acc_a   (lane_acc_a[l]),
-      .acc_b   (lane_acc_b[l])
+      .clk         (clk),
+      .rst         (rst),
+      .test_enable (1'b0),
+      .a_data      (gold_out.lane_a_data[l]),
+      .b_data      (gold_out.lane_b_data[l]),
+      .b_own       (gold_out.lane_b_own[l]),
+      .b_conj      (gold_out.lane_b_conj[l]),
+      .acc_sel     (gold_out.lane_acc_sel[l]),
+      .acc_op      (gold_out.lane_acc_op[l]),
+      .prod        (lane_prod[l]),
+      .acc_a       (lane_acc_a[l]),
+      .acc_b       (lane_acc_b[l])
     );
   end
 
@@ -73,6 +74,7 @@ module cov_miter
   cov_engine gold (
     .clk          (clk),
     .rst          (rst),
+    .test_enable  (1'b0),
     .cov_start    (cov_start),
     .cfg_subbands (cfg_subbands),
     .sel_port     (sel_port),
@@ -101,6 +103,7 @@ module cov_miter
   cov_engine_mutant mutant (
     .clk          (clk),
     .rst          (rst),
+    .test_enable  (1'b0),
     .cov_start    (cov_start),
     .cfg_subbands (cfg_subbands),
     .sel_port     (sel_port),
@@ -159,7 +162,7 @@ module cov_miter
                        && `SAME(biased_valid) && `SAME(biased_re) && `SAME(biased_row)
                        && `SAME(biased_column) && `SAME(coarse_valid) && `SAME(coarse_re)
                        && `SAME(coarse_row) && `SAME(coarse_column) && `SAME(fine_valid) && `SAME(fine_re)
-                       && `SAME(fine_row) && `SAME(fine_column) && `SAME(column_word)
+                       && `SAME(fine_row) && `SAME(fine_column)
                        && `SAME(write_select) && `SAME(write_row) && `SAME(round_bank) && `SAME(round_base)
                        && `SAME(round_subband) && `SAME(best_diagonal) && `SAME(best_row)
                        && `SAME(finishing);
@@ -177,6 +180,23 @@ module cov_miter
   assign biased_im_equal = `SAME(biased_im);
   assign coarse_im_equal = `SAME(coarse_im);
   assign fine_im_equal = `SAME(fine_im);
+
+  // Rows of column_word loaded with a valid element since their last load in
+  // a reset cycle. The gate of column_word is open in reset, when fine_im can
+  // differ between the copies, and every row is loaded again before its
+  // column is written.
+  logic [7:0] fresh = '1;
+  logic [7:0] column_rows_equal;
+
+  always_ff @(posedge clk) begin
+    if (gold.fine_valid || rst) begin
+      fresh[gold.fine_row] <= gold.fine_valid;
+    end
+  end
+
+  for (genvar r = 0; r < 8; r++) begin : column_rows
+    assign column_rows_equal[r] = `SAME(column_word[r]);
+  end
 
 `undef SAME
 
@@ -202,6 +222,7 @@ module cov_miter
       assume (read_delay == '0);
       assume (read_equal && issue_equal && capture_equal && readout_equal && round_equal);
       assume (lane_im_equal && element_im_equal && biased_im_equal && coarse_im_equal && fine_im_equal);
+      assume (column_rows_equal == '1);
       assume (gold_out == mutant_out);
     end else begin
       assume (cfg_subbands == first_subbands && sel_port == first_port);
@@ -227,6 +248,11 @@ module cov_miter
   assign second_write_a = !lanes[0].lane.sel_2 && (lanes[0].lane.op_2 == 2'd1 || lanes[0].lane.op_2 == 2'd2);
   assign total_im = lane_acc_a[0][ACC_WIDTH +: 37];
 
+  // rows below the one in the fine stage
+  logic [7:0] below_fine;
+
+  assign below_fine = (8'd1 << gold.fine_row) - 8'd1;
+
   always_comb begin
     if (!first) begin
       helper_read: assert (read_equal);
@@ -239,6 +265,22 @@ module cov_miter
       helper_biased_im: assert (!gold.biased_valid || biased_im_equal);
       helper_coarse_im: assert (!gold.coarse_valid || coarse_im_equal);
       helper_fine_im: assert (!gold.fine_valid || fine_im_equal);
+
+      // A column is written only after its eight rows have passed the fine
+      // stage in order since the last reset.
+      helper_column_rows: assert ((column_rows_equal | ~fresh) == '1);
+      helper_column_write: assert (gold.write_select == '0 || fresh == '1);
+      helper_fine_order: assert (!gold.fine_valid || (fresh & below_fine) == below_fine);
+      helper_coarse_order: assert (!gold.coarse_valid || gold.coarse_row == 3'd0
+                                   || (gold.fine_valid && gold.fine_row == gold.coarse_row - 3'd1));
+      helper_biased_order: assert (!gold.biased_valid || gold.biased_row == 3'd0
+                                   || (gold.coarse_valid && gold.coarse_row == gold.biased_row - 3'd1));
+      helper_element_order: assert (!(gold.element_valid && !gold.element_diagonal) || gold.element_row == 3'd0
+                                    || (gold.biased_valid && gold.biased_row == gold.element_row - 3'd1));
+      helper_readout_order: assert (!(gold.readout_active && !gold.readout_diagonal)
+                                    || gold.readout_count[2:0] == 3'd0
+                                    || (gold.element_valid && !gold.element_diagonal
+                                        && gold.element_row == gold.readout_count[2:0] - 3'd1));
 
       // Row 0 is read in the first readout cycle only.
       helper_readout_count: assert (!gold.readout_active || gold.readout_count <= gold.readout_last);

@@ -56,6 +56,7 @@ module eigen_miter
   eigen_engine gold (
     .clk          (clk),
     .rst          (rst),
+    .test_enable  (1'b0),
     .eigen_start  (eigen_start),
     .eigen_done   (gold_out.eigen_done),
     .cfg_subbands (cfg_subbands),
@@ -92,6 +93,7 @@ module eigen_miter
   eigen_engine_mutant mutant (
     .clk          (clk),
     .rst          (rst),
+    .test_enable  (1'b0),
     .eigen_start  (eigen_start),
     .eigen_done   (mutant_out.eigen_done),
     .cfg_subbands (cfg_subbands),
