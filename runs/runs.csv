@@ -43,3 +43,4 @@ synth-08,2026-12-25,a4a05a5,synthesis,23.8,0,,,,33572.4,91360,"LANES=4, register
 proofs-02,2026-12-25,9ff1bfa,survivor proofs,,,,,,,,"scripts/prove_survivors.sh with the M105 proof on z3 at depth 2 (uncommitted scripts on 9ff1bfa): M101, M104 and M105 proved equivalent, M105 in 391 s; SURVIVOR PROOFS PASS in 13 min 5 s; self-test passes in 115 s, the every-lane mutant fails the M105 proof on helper_capture at step 1. On 41d59d8 (register clock gates) the M101 and M105 mutations no longer match"
 equiv-01,2026-12-25,f8d7609,release equivalence,,,,,,,,"tools/own_release_equiv.sh on the merged RTL: its synthesis (stages) is EQUIVALENT to the RTL of 9b3c2c2 with eco/rtl.patch (release 1.1), from reset with scan held off, 33 s with the synthesis; tools/own_equiv.sh at f8d7609 proves that synthesis equal to the merged RTL (EQUIV PASS); self-test against 9b3c2c2 without its patch (release 1.0): NOT-EQUIVALENT at apb_prdata[0]"
 proofs-03,2026-12-25,0b5f101,survivor proofs,,,,,,,,"scripts/prove_survivors.sh on the clock-gated RTL (uncommitted scripts on 0b5f101), clock gates modelled as clock enables: 95, 101 (M101), 106 (M104), 109 and M105 proved equivalent, 95 on a speculative reduction in 12 s, 109 under the gate_shut invariant proved at the top in 8 s, M105 in 318 s; SURVIVOR PROOFS PASS in 15 min 20 s; self-test passes in 5 min 33 s with five caught mutants"
+ci-06,2026-12-25,8c5ca95,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, beside release run rel4's build: 20 passed, 0 failed in 16 min 55 s; route 513 s, mutants 493 s, early 202 s, accumulator loops 139 s"

@@ -47,9 +47,8 @@ FF from `views/`, the rest of the views (GDS, netlist, SPEF, SDC, pin orders,
 manifest) from `make views`, and reads `doc/integration.rst`. Closed: timing
 at every corner and mode, DRC on the sampled windows, LVS, IR drop, the
 power, area and hold goals, the views, the bench, coverage and mutants above
-their bars. Open: the weak points listed below, among them the survivors of
-the new mutant draw without a catching test or proof, and the estimates that
-rest on the SRAMs' typical-only views.
+their bars. Open: the weak points listed below, among them the estimates that rest on
+the SRAMs' typical-only views.
 
 ## Targets and results
 
@@ -83,8 +82,9 @@ same `make signoff`.
 | router violations, DRC, LVS | none | 0; DRC 0 on the sampled windows; LVS pass | the same | 0; DRC 0 on the sampled windows; LVS pass | rec12 |
 | equivalence | final netlist equal to the RTL, scan held off | proved | proved against the patched RTL | proved; the merged RTL proved equal to 1.1's patched RTL before any power change | own checks, `runs/runs.csv` equiv-01 |
 | hand-off views | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin orders | built by `make views` | in `views/eco1/` of its commit | LEF equal to 1.0's; Liberty with the deeper tree (integration notes, "Release 1.2"); rebuilt 4 of 4 | rec12 (`rebuilt`), own checks |
-| bench, mutants | every run passes; 85% of 30 and 70% of 20 | 11 runs; 29 of 30, 17 of 20 | 12 runs; the same draw | 12 runs pass; 27 of 30 and 16 of 20 in the new draw | rec12 |
+| bench, mutants | every run passes; 85% of 30 and 70% of 20 | 11 runs; 29 of 30, 17 of 20 | 12 runs; the same draw | 12 runs pass; 27 of 30 and 16 of 20 in the new draw; every survivor caught by an own check or proved equivalent | rec12, `make prove-survivors` |
 | coverage | 90% of lines and branches | 99.4%, 98.6% | 99.4%, 98.6% | 99.6%, 98.9% | rec12 |
+| landing checks | `.ci/run` within 40 minutes | | 24 passed, 0 failed, 28 min 0 s (CI run 187b7e7) | 20 passed, 0 failed, 16 min 55 s | CI run 8c5ca95 |
 
 At 8 lanes, the same RTL takes 10,673 cycles for a full report (limit
 12,000) and 13 cycles an iteration (limit 14); the first synthesis at 8 lanes
@@ -134,18 +134,19 @@ Known weak points:
   period above about 3.5 ns, far outside the specification, lets a CFG write
   in during a report.
 * Seven mutants of the new draw survive the top-level bench (3 of 30, 4 of
-  20), and no port-level test can show five of them. Survivor 16 (the clock
-  of the covariance banks' unit gate stuck) and survivor 32 (the linger count
-  stuck, mutant 29 of the 1.0 draw) fail `check-gate-idle`; survivor 20 (one
-  start-row bit stuck) fails the cov unit bench (`tools/unit_cov.sh`, in the
-  landing checks). Survivors 95 (`u_quant.wideband_power` without its reset
-  clear), 101 (`u_eigen.dm_ready` reset value), 106 (`u_select.picked_valid`
-  stuck at 1) and 109 (an estimate bank's macro gate without the unit gate's
-  enable) change neither an output nor a clock edge of the design that we
-  know of; 101 and 106 are the 1.0 draw's 101 and 104, proved equivalent
-  then, and proofs of all four on the gated RTL are listed with their
-  results in `tests/formal/README.rst`. Mutant 105 of the 1.0 draw is proved
-  equivalent on the RTL before the gates (run record "Proof of mutant 105").
+  20). Survivor 16 (the clock of the covariance banks' unit gate stuck) and
+  survivor 32 (the linger count stuck, mutant 29 of the 1.0 draw) fail
+  `check-gate-idle`; survivor 20 (one start-row bit stuck) fails the cov unit
+  bench (`tools/unit_cov.sh`, in the landing checks). Survivors 95
+  (`u_quant.wideband_power` without its reset clear), 101 (`u_eigen.dm_ready`
+  reset value), 106 (`u_select.picked_valid` stuck at 1) and 109 (an
+  estimate bank's macro gate without the unit gate's enable) are proved
+  equivalent at their modules' outputs or macro pins by `make
+  prove-survivors`, 95 and 109 under properties of the rest of the core that
+  the same script proves (`runs/proofs-03-gated.rst`). The proofs hold scan
+  off and assume 4 lanes. Mutant 105 of the 1.0 draw is proved equivalent,
+  on the RTL before the gates and in its gated form
+  (`runs/proofs-02-m105.rst`, `runs/proofs-03-gated.rst`).
 * SRAM timing, power and IR drop rest on the macros' typical-only abstract
   views, so they are estimates. The sign-off power run charges the SRAMs'
   address and data pins nothing, and adds the limits' fixed 46 mW for the
