@@ -80,7 +80,7 @@ gate of its own, 44 register groups have gates of their own, the scan chains
 are stitched anew after the clock tree, and hold is repaired with delay cells
 (:doc:`specification`, section "Clocks and resets", and :doc:`physical_design`).
 
-.. list-table:: What release 1.2 changes for the chip (release 1.0: sign-off run whole6; 1.2: run flow-16 and power run r12-power2)
+.. list-table:: What release 1.2 changes for the chip (release 1.0: sign-off run whole6; 1.2: sign-off run rec12 on layout flow-16)
    :header-rows: 1
 
    * - item
