@@ -17,8 +17,8 @@ coloured by RTL unit, the SRAMs named and the spare-cell clusters in black
 floorplan in `doc/images/floorplan.png`, and the physical design in
 `doc/physical_design.rst`.
 
-**Release 1.2: power recovery on new base layers.** Release 1.2
-keeps the function of release 1.1 exactly, on the same outline, pins, pin
+**Release 1.2: power recovery on new base layers, signed off.** Release
+1.2 is commit 8c5ca95. It keeps the function of release 1.1 exactly, on the same outline, pins, pin
 order, macro placement and power grid, and cuts the power on the workload
 from 114.6 to 76.7 mW at TT. Each SRAM now has a clock gate of its own and is
 clocked only in its access cycles, 44 register groups with a load enable have
@@ -28,7 +28,9 @@ Both SDCs limit the clock-path slew to 50 ps, which the tree meets at every
 corner. The power split of release 1.0 that set the 83.5 mW target is in
 `runs/power-01.rst`, the layout in `runs/flow-16-release-1-2.rst`, and what
 changes for the chip in `doc/integration.rst`, section "Release 1.2".
-`make signoff` and `make release` sign off release 1.2.
+`make release` on a fresh clone of 8c5ca95 (release run rel4,
+`runs/release-03.rst`) gave `SIGNOFF PASS` under the release bars with every
+goal met and every own check passing.
 
 ## Releases
 
@@ -36,10 +38,10 @@ changes for the chip in `doc/integration.rst`, section "Release 1.2".
 |---|---|---|---|
 | 1.0 | 6d8a3b4 | first release | `make release` |
 | 1.1 | 9b3c2c2 | metal-only change of 1.0: `ID` reads 0x53430101, `STATUS` bit 1 reads `irq` (8 spare gates, 23 nets on M2 to M4) | `make release` (builds 1.0, makes the change on its routed database, signs off both) |
-| 1.2 | see `runs/release-03.rst` | full layout: per-macro SRAM clock gates, register-group clock gates, scan re-stitched after the tree, delay-cell hold repair, clock-path slew limit | `make release` |
+| 1.2 | 8c5ca95 | full layout: per-macro SRAM clock gates, register-group clock gates, scan re-stitched after the tree, delay-cell hold repair, clock-path slew limit | `make release` |
 
-Releases 1.0 and 1.1 were signed off by release runs rel2 and rel3
-(`runs/release-01.rst`, `runs/release-02.rst`). The metal-only scripts of 1.1
+Releases 1.0, 1.1 and 1.2 were signed off by release runs rel2, rel3 and rel4
+(`runs/release-01.rst`, `runs/release-02.rst`, `runs/release-03.rst`). The metal-only scripts of 1.1
 stay in its commit: a later metal-only change of 1.2 would start from them.
 
 Chip integration takes the LEF abstract and the Liberty models at SS, TT and
@@ -54,7 +56,9 @@ the SRAMs' typical-only views.
 
 Figures name the run that gave them. "Sign-off run rec12" is `make signoff
 SIGNOFF_ARGS=--record` on layout flow-16 (release 1.2), whose figures stand
-in `runs/signoff.csv`; the release run of 1.2 is in `runs/release-03.rst`.
+in `runs/signoff.csv`; release run rel4, the `make release` of 1.2 on a
+fresh clone, rebuilt the same layout and gave the same figures
+(`runs/release-03.rst`).
 Release 1.0's and 1.1's figures are from release run rel3, which rebuilt
 both. "Own checks" are the project's scripts on the same layout, run by the
 same `make signoff`.
