@@ -45,3 +45,4 @@ equiv-01,2026-12-25,f8d7609,release equivalence,,,,,,,,"tools/own_release_equiv.
 proofs-03,2026-12-25,0b5f101,survivor proofs,,,,,,,,"scripts/prove_survivors.sh on the clock-gated RTL (uncommitted scripts on 0b5f101), clock gates modelled as clock enables: 95, 101 (M101), 106 (M104), 109 and M105 proved equivalent, 95 on a speculative reduction in 12 s, 109 under the gate_shut invariant proved at the top in 8 s, M105 in 318 s; SURVIVOR PROOFS PASS in 15 min 20 s; self-test passes in 5 min 33 s with five caught mutants"
 ci-06,2026-12-25,8c5ca95,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, beside release run rel4's build: 20 passed, 0 failed in 16 min 55 s; route 513 s, mutants 493 s, early 202 s, accumulator loops 139 s"
 signoff-12,2026-12-25,8c5ca95,make release,16.5,0,11.1,0,0,36296,101323,"release run rel4 on a fresh clone, release 1.2: SIGNOFF PASS under --release, 30 passed, goals 6 of 6 (power 76.709 mW, cell area 16,027 um2, hold +11.07 ps at FF), record 18 of 18; own checks 13 passed; flow-16 rebuilt byte-equal; 46 min 28 s"
+ci-07,2026-12-25,0917db7,landing checks,,,,,,,,"dry run of .ci/run on a clean clone of the commit that records release 1.2, empty HOME, alone on the machine: 20 passed, 0 failed in 15 min 26 s; mutants 475 s, early 195 s"
