@@ -18,9 +18,9 @@ floorplan in `doc/images/floorplan.png`, and the physical design in
 `doc/physical_design.rst`.
 
 **Release 1.2: power recovery on new base layers, signed off.** Release
-1.2 is commit 8c5ca95. It keeps the function of release 1.1 exactly, on the same outline, pins, pin
-order, macro placement and power grid, and cuts the power on the workload
-from 114.6 to 76.7 mW at TT. Each SRAM now has a clock gate of its own and is
+1.2 is commit 8c5ca95. It keeps the function of release 1.1 exactly, on the
+same outline, pins, pin order, macro placement and power grid, and cuts the
+power on the workload from 114.6 to 76.7 mW at TT. Each SRAM now has a clock gate of its own and is
 clocked only in its access cycles, 44 register groups with a load enable have
 gates of their own, the scan chains are stitched anew after the clock tree,
 and hold is repaired with delay cells, from 10,854 hold buffers to 1,471.
@@ -40,9 +40,10 @@ goal met and every own check passing.
 | 1.1 | 9b3c2c2 | metal-only change of 1.0: `ID` reads 0x53430101, `STATUS` bit 1 reads `irq` (8 spare gates, 23 nets on M2 to M4) | `make release` (builds 1.0, makes the change on its routed database, signs off both) |
 | 1.2 | 8c5ca95 | full layout: per-macro SRAM clock gates, register-group clock gates, scan re-stitched after the tree, delay-cell hold repair, clock-path slew limit | `make release` |
 
-Releases 1.0, 1.1 and 1.2 were signed off by release runs rel2, rel3 and rel4
-(`runs/release-01.rst`, `runs/release-02.rst`, `runs/release-03.rst`). The metal-only scripts of 1.1
-stay in its commit: a later metal-only change of 1.2 would start from them.
+Releases 1.0, 1.1 and 1.2 were signed off by release runs rel2, rel3 and
+rel4 (`runs/release-01.rst`, `runs/release-02.rst`, `runs/release-03.rst`).
+The metal-only scripts of 1.1 stay in its commit: a later metal-only change
+of 1.2 would start from them.
 
 Chip integration takes the LEF abstract and the Liberty models at SS, TT and
 FF from `views/`, the rest of the views (GDS, netlist, SPEF, SDC, pin orders,
