@@ -26,8 +26,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.73982,
-      "target_ns": 0.73982
+      "period_ns": 0.678168,
+      "target_ns": 0.678168
     },
     {
       "port": "apb_clk",

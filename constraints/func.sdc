@@ -1,7 +1,7 @@
 # Serpens-CSI functional mode (ps, fF)
 
 # clocks
-create_clock -name clk -period 739.82 [get_ports clk]
+create_clock -name clk -period 678.168 [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 22 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -35,7 +35,7 @@ set outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival apb_clk]
 
 # resets
-set_input_delay {*}$outside -max 369.91 [get_ports rst_n]
+set_input_delay {*}$outside -max 339.084 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_input_delay {*}$apb_outside -max 5000 [get_ports apb_rst_n]
 set_input_delay {*}$apb_outside -min 0 [get_ports apb_rst_n]
@@ -65,16 +65,16 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # The one chain on apb_clk then reaches scan_out through the crossing bound below.
 set scan_inputs [get_ports {scan_mode scan_en scan_in*}]
 set scan_outputs [get_ports scan_out*]
-set_input_delay {*}$outside -max 369.91 $scan_inputs
+set_input_delay {*}$outside -max 339.084 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 369.91 $scan_outputs
+set_output_delay {*}$outside -max 339.084 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
 # clock crossings
 # Every path between clk and apb_clk ends in a synchronizer first stage or in a held bus that a
 # synchronized enable qualifies. Each is bounded to one period of its destination clock, so
 # that a crossing never costs a synchronizer more than a cycle, and is not held to hold.
-set_max_delay -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk] 739.82
+set_max_delay -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk] 678.168
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk] 10000
 # The two clocks are asynchronous, so a hold check between them has no meaning.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]

@@ -1,13 +1,13 @@
 # Early timing of one unit synthesized alone, with its ports as its neighbours' registers (ps, fF)
 
 # clocks
-create_clock -name clk -period 739.82 [get_ports clk]
+create_clock -name clk -period 678.168 [get_ports clk]
 set_clock_uncertainty -setup 22 [get_clocks clk]
 if {[llength [get_ports -quiet apb_clk]]} {
     create_clock -name apb_clk -period 10000 [get_ports apb_clk]
     set_clock_uncertainty -setup 22 [get_clocks apb_clk]
     # The core and APB clocks are asynchronous; crossings are bounded as in the functional mode.
-    set_max_delay -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk] 739.82
+    set_max_delay -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk] 678.168
     set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk] 10000
 }
 

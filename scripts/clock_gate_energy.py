@@ -105,7 +105,7 @@ def main():
     parser.add_argument("--library", default=LIBRARY)
     parser.add_argument("--slew", type=float, default=20.0, help="clock slew at the pins, ps")
     parser.add_argument("--load", type=float, default=5.76, help="load on the gate output, fF")
-    parser.add_argument("--period", type=float, default=0.73982, help="clock period, ns")
+    parser.add_argument("--period", type=float, default=0.678168, help="clock period, ns")
     # Release 1.0's sign-off power gives its 460 leaf buffers 5.34 mW at the workload's activity.
     parser.add_argument("--leaf", type=float, default=11.6, help="power of one clock leaf buffer, uW")
     parser.add_argument("--margin", type=float, default=2.5, help="saving over cost that a gate must reach")

@@ -4,7 +4,7 @@ module reset_xcheck_tb;
   timeunit 1ps;
   timeprecision 10fs;
 
-  localparam realtime CLK_PERIOD = 739.82;
+  localparam realtime CLK_PERIOD = 678.168;
   localparam realtime APB_PERIOD = 10000.0;
 
   // Both resets low together for this many apb_clk periods, the power-on minimum.
@@ -89,7 +89,7 @@ module reset_xcheck_tb;
     if ($value$plusargs("apb_low_cycles=%d", value)) begin
       apb_low = value * int'(APB_PERIOD);
     end
-    clk_phase = $urandom_range(739, 1);
+    clk_phase = $urandom_range(678, 1);
     apb_phase = $urandom_range(9999, 1);
   end
 
