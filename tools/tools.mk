@@ -26,7 +26,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 # SYNTH_RUN writes $(SYNTH_NETLIST) and $(SYNTH_CONSTRAINTS), a copy of the functional SDC,
 # with its reports and log beside them. SYNTH_UNIT_RUN synthesizes one module alone for early
 # timing, as in make UNIT=mac_lane.
-SYNTH_OUT ?= build/flow/synth
+SYNTH_OUT ?= $(FLOW_DIR)/synth
 SYNTH_SDC ?= constraints/func.sdc
 SYNTH_OPTIONS ?=
 SYNTH_NETLIST = $(SYNTH_OUT)/$(SYNTH_TOP).v
