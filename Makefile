@@ -563,3 +563,22 @@ check-equiv-self-test: $(FINAL_DB)
 # Views for chip integration
 include flow/views.mk
 include flow/pictures.mk
+
+# Setup slack of every endpoint under SLACK_MAX ps at the slow corner, sorted into path classes, with the
+# worst path of each class written out: make endpoint-slack [SLACK_STAGE=final|10_global_route|9_post_cts]
+SLACK_STAGE ?= final
+SLACK_MAX ?= 70
+SLACK_DIR = $(FLOW_DIR)/slack/$(SLACK_STAGE)
+slack_inputs = $(if $(filter final,$(SLACK_STAGE)),STAGE_DEF=$(FINAL_DIR)/$(DESIGN).def PARASITICS=$(abspath $(FINAL_DIR)/$(DESIGN).spef),\
+	STAGE_DB=$(FLOW_DIR)/$(SLACK_STAGE)/$(DESIGN).odb PARASITICS=$(if $(filter 10_global_route,$(SLACK_STAGE)),global_route,placement)) \
+	MODE_SDC=$(FUNC_SDC) CORNER_LIBS='$(SLOW_STA_LIBS)' OUT=$(SLACK_DIR)
+
+endpoint-slack: $(SLOW_STA_LIBS)
+	@mkdir -p $(SLACK_DIR)
+	$(slack_inputs) SLACK_MAX=$(SLACK_MAX) $(PNR_RUN) scripts/endpoint_slack.tcl > $(SLACK_DIR)/log.txt 2>&1 \
+		|| { tail -n 20 $(SLACK_DIR)/log.txt; exit 1; }
+	python3 scripts/slack_classes.py --endpoints $(SLACK_DIR)/endpoints.txt --out $(SLACK_DIR) | tee $(SLACK_DIR)/classes.txt
+	$(slack_inputs) WORST=$(SLACK_DIR)/worst_paths.txt $(PNR_RUN) scripts/endpoint_slack.tcl > $(SLACK_DIR)/paths_log.txt 2>&1 \
+		|| { tail -n 20 $(SLACK_DIR)/paths_log.txt; exit 1; }
+
+.PHONY: endpoint-slack
