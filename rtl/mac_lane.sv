@@ -152,25 +152,29 @@ module mac_lane (
   end
 
   // accumulators
+  // Each accumulator adds the term into itself with its own adder, so no path runs from one
+  // accumulator into the other, and sel_2 reaches only the clock gate enables below.
   logic signed [39:0] term_re;
   logic signed [39:0] term_im;
-  logic signed [39:0] base_re;
-  logic signed [39:0] base_im;
-  logic signed [39:0] next_re;
-  logic signed [39:0] next_im;
+  logic signed [39:0] next_a_re;
+  logic signed [39:0] next_a_im;
+  logic signed [39:0] next_b_re;
+  logic signed [39:0] next_b_im;
 
   assign term_re = 40'(signed'(prod[32:0]));
   assign term_im = 40'(signed'(prod[65:33]));
-  assign base_re = sel_2 ? acc_b[39:0] : acc_a[39:0];
-  assign base_im = sel_2 ? acc_b[79:40] : acc_a[79:40];
 
   always_comb begin
     if (op_2 == 2'd2) begin
-      next_re = term_re;
-      next_im = term_im;
+      next_a_re = term_re;
+      next_a_im = term_im;
+      next_b_re = term_re;
+      next_b_im = term_im;
     end else begin
-      next_re = base_re + term_re;
-      next_im = base_im + term_im;
+      next_a_re = acc_a[39:0] + term_re;
+      next_a_im = acc_a[79:40] + term_im;
+      next_b_re = acc_b[39:0] + term_re;
+      next_b_im = acc_b[79:40] + term_im;
     end
   end
 
@@ -199,7 +203,7 @@ module mac_lane (
     if (rst) begin
       acc_a <= '0;
     end else begin
-      acc_a <= {next_im, next_re};
+      acc_a <= {next_a_im, next_a_re};
     end
   end
 
@@ -207,7 +211,7 @@ module mac_lane (
     if (rst) begin
       acc_b <= '0;
     end else begin
-      acc_b <= {next_im, next_re};
+      acc_b <= {next_b_im, next_b_re};
     end
   end
 
