@@ -61,7 +61,7 @@ if {[info exists ::env(WORST)]} {
     set report [open $file w]
     puts $report "class: $label"
     close $report
-    report_checks -path_delay max -from $from -to $to -format full_clock_expanded -fields {slew cap fanout} \
+    report_checks -path_delay max -from $from -to $to -format full_clock_expanded -fields {input_pins slew cap fanout} \
       -digits 1 >> $file
   }
   close $handle
