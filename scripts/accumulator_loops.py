@@ -2,6 +2,7 @@
 """Traces the accumulator loops of a flat netlist and times their path group."""
 
 import argparse
+import fnmatch
 import glob
 import gzip
 import json
@@ -769,6 +770,8 @@ def main():
     parser.add_argument("--max-registers", type=int, default=16, help="longest loop searched")
     parser.add_argument("--allow", nargs="*", default=[], metavar="WORD=N",
                         help="accept a loop of N registers through the adder word WORD")
+    parser.add_argument("--self-only", nargs="*", default=[], metavar="PATTERN",
+                        help="adder words (glob) whose loops must run through themselves alone")
     parser.add_argument("--sta", default=os.environ.get("STA", "sta"))
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
@@ -808,6 +811,26 @@ def main():
             listing.append(line)
             if lengths != [allowed.get(word, 1)]:
                 problems.append(f"{word} loop has {text} registers")
+            if others and any(fnmatch.fnmatchcase(word, pattern) for pattern in args.self_only):
+                problems.append(f"{word} loops through {' '.join(others)}")
+        # words held to self-loops take no other such word of their own unit into their adders
+        held = {word for word in design.words if any(fnmatch.fnmatchcase(word, p) for p in args.self_only)}
+        for word in sorted(held):
+            unit = word.rsplit(".", 1)[0]
+            feeders = set()
+            for number in design.words[word].values():
+                cone = design.fanin[number]
+                for other in held - {word}:
+                    if other.rsplit(".", 1)[0] != unit:
+                        continue
+                    if any((cone >> bit) & 1 for bit in design.words[other].values()):
+                        feeders.add(other)
+            if feeders:
+                problems.append(f"{word} loops through {' '.join(sorted(feeders))}")
+                print(f"{word} is fed by {' '.join(sorted(feeders))}")
+        for pattern in args.self_only:
+            if not any(fnmatch.fnmatchcase(word, pattern) for word in words):
+                problems.append(f"no adder word matches {pattern}")
         if not words:
             problems.append("no accumulator loop found")
         for word in sorted(set(allowed) - set(words)):
