@@ -12,6 +12,8 @@ sdc=${SDC:-constraints/func.sdc}
 # read-add-write updates, each register at most every 8 cycles, so their loops are 3 and 8
 # registers long by design. Only the lane accumulators add a term every cycle in one stage.
 allow=${ALLOW-"u_energy.energy_new=3 u_quant.wideband_power=8"}
+# Each lane accumulator adds only into itself, so no loop may run from one into the other.
+self_only=${SELF_ONLY-"gen_lane*.u_lane.acc_a gen_lane*.u_lane.acc_b"}
 rtl_only=0
 if [ "${1:-}" = "--rtl-only" ]; then
   rtl_only=1
@@ -79,8 +81,36 @@ fi
 rm -f "$out/rtl_loops.json"
 if [ -s "$rtl_netlist" ]; then
   check rtl --netlist "$rtl_netlist" --write-loops "$out/rtl_loops.json" --report "$out/rtl_listing.txt" \
-    --allow $allow
+    --allow $allow --self-only $self_only
   [ $? -eq 0 ] || problems+=("RTL")
+fi
+
+# bad input: both lane accumulators add the term to the selected one again, as up to release 1.2
+cross_dir=$out/cross
+cross_netlist=$cross_dir/cross.v
+mkdir -p "$cross_dir"
+cross_files=""
+for file in $rtl_files; do
+  cp "$file" "$cross_dir/"
+  cross_files="$cross_files $cross_dir/$(basename "$file")"
+done
+sed -i -e 's/next_a_re = acc_a\[39:0\] + term_re;/next_a_re = (sel_2 ? acc_b[39:0] : acc_a[39:0]) + term_re;/' \
+  -e 's/next_b_re = acc_b\[39:0\] + term_re;/next_b_re = (sel_2 ? acc_b[39:0] : acc_a[39:0]) + term_re;/' "$cross_dir/mac_lane.sv"
+if cmp -s rtl/mac_lane.sv "$cross_dir/mac_lane.sv"; then
+  problems+=("cross-path copy not made")
+elif ! timeout 3600 yosys -q -l "$cross_dir/synth.log" -p "
+    read_liberty -lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+    read_liberty -lib $lib_dir/fakeram_256x128.lib
+    read_liberty -lib $lib_dir/fakeram7_64x256.lib
+    read_slang --unroll-limit=1000000 $define --top serpens_csi $cross_files
+    synth -top serpens_csi -flatten
+    write_verilog -noattr -noexpr $cross_netlist" > /dev/null 2>&1; then
+  problems+=("cross-path synthesis failed")
+else
+  check bad_cross --netlist "$cross_netlist" --allow $allow --self-only $self_only
+  if [ $? -ne 1 ] || ! grep -q 'u_lane.acc_a loops through .*u_lane.acc_b' "$out/bad_cross.log"; then
+    problems+=("a path from one lane accumulator into the other went through")
+  fi
 fi
 
 # netlist, timed with the functional constraints
@@ -94,7 +124,7 @@ else
     spef=(--spef "$SPEF")
   fi
   check netlist --netlist "$netlist" --sdc "$sdc" "${spef[@]}" --reference "$out/rtl_loops.json" \
-    --report "$out/netlist_listing.txt" --allow $allow
+    --report "$out/netlist_listing.txt" --allow $allow --self-only $self_only
   [ $? -eq 0 ] || problems+=("netlist")
   grep -E '^(worst slack|path group|all [0-9]+ loop)' "$out/netlist.log"
 
