@@ -574,7 +574,7 @@ slack_inputs = $(if $(filter final,$(SLACK_STAGE)),STAGE_DEF=$(FINAL_DIR)/$(DESI
 	MODE_SDC=$(FUNC_SDC) CORNER_LIBS='$(SLOW_STA_LIBS)' OUT=$(SLACK_DIR)
 
 endpoint-slack: $(SLOW_STA_LIBS)
-	@mkdir -p $(SLACK_DIR)
+	rm -rf $(SLACK_DIR) && mkdir -p $(SLACK_DIR)
 	$(slack_inputs) SLACK_MAX=$(SLACK_MAX) $(PNR_RUN) scripts/endpoint_slack.tcl > $(SLACK_DIR)/log.txt 2>&1 \
 		|| { tail -n 20 $(SLACK_DIR)/log.txt; exit 1; }
 	python3 scripts/slack_classes.py --endpoints $(SLACK_DIR)/endpoints.txt --out $(SLACK_DIR) | tee $(SLACK_DIR)/classes.txt

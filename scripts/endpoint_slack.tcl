@@ -65,6 +65,14 @@ if {[info exists ::env(WORST)]} {
       -digits 1 >> $file
   }
   close $handle
+
+  # stream ports: the worst path from each input group and to each output group
+  set ports [open $out/ports.rpt w]
+  close $ports
+  foreach {direction group} {from rpt_ready from {est_valid est_data*} to est_ready to {rpt_valid rpt_last rpt_data*}} {
+    report_checks -path_delay max -$direction [get_ports $group] -format full_clock_expanded \
+      -fields {input_pins slew cap fanout} -digits 1 >> $out/ports.rpt
+  }
 }
 
 report_clock_min_period

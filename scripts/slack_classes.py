@@ -3,38 +3,39 @@
 import argparse
 import collections
 import fnmatch
+import os
 import sys
 
 # first match wins; start and end patterns on the flat names
 CLASSES = [
-    ("accumulator cross A/B", "*u_lane.acc_[ab]*", "*u_lane.acc_[ab]*", "cross"),
-    ("accumulator self-loop", "*u_lane.acc_[ab]*", "*u_lane.acc_[ab]*", "self"),
-    ("energy accumulator", "*u_energy.energy*", "*u_energy.energy*", None),
-    ("wideband power", "*u_quant.wideband_power*", "*u_quant.wideband_power*", None),
-    ("gate enable", "*", "*u_gate*/ENA", None),
+    ("accumulator cross A/B", "gen_lane*u_lane.acc_[ab]*", "gen_lane*u_lane.acc_[ab]*", "cross"),
+    ("accumulator self-loop", "gen_lane*u_lane.acc_[ab]*", "gen_lane*u_lane.acc_[ab]*", "self"),
+    ("energy accumulator", "u_energy.energy*", "u_energy.energy*", None),
+    ("wideband power", "u_quant.wideband_power*", "u_quant.wideband_power*", None),
     ("SRAM gate enable", "*", "*u_clock_gate*/ENA", None),
+    ("gate enable", "*", "*/ENA", None),
     ("input port", "<port>", "*", None),
+    ("core reset fanout", "u_core_reset*", "*", None),
     ("output port", "*", "<port>", None),
-    ("SRAM read into lanes", "*u_bank*", "*gen_lane*", None),
-    ("SRAM read", "*u_*bank*", "*", None),
-    ("SRAM inputs", "*", "*u_*bank*", None),
-    ("lane stage 1 (broadcast operand)", "*", "*u_lane.rows_*", None),
-    ("lane stage 2 (product)", "*u_lane.rows_*", "*", None),
-    ("lane accumulate", "*u_lane.prod*", "*", None),
-    ("lane outputs", "*gen_lane*", "*", None),
-    ("normalizer and divider", "*u_eigen*", "*u_norm*", None),
-    ("normalizer and divider", "*u_eigen*", "*u_div*", None),
-    ("normalizer and divider", "*u_norm*", "*", None),
-    ("normalizer and divider", "*u_div*", "*", None),
-    ("quantizer", "*u_quant*", "*u_quant*", None),
-    ("packer", "*u_packer*", "*", None),
-    ("packer", "*", "*u_packer*", None),
-    ("eigen engine", "*u_eigen*", "*", None),
-    ("covariance engine", "*u_cov*", "*", None),
-    ("energy and port select", "*u_energy*", "*", None),
-    ("energy and port select", "*u_select*", "*", None),
-    ("ingress", "*u_ingress*", "*", None),
-    ("control", "*u_ctrl*", "*", None),
+    ("SRAM read into lanes", "*u_macro*", "gen_lane*", None),
+    ("SRAM read", "*u_macro*", "*", None),
+    ("SRAM inputs", "*", "*u_macro/*", None),
+    ("lane stage 1 (broadcast operand)", "*", "gen_lane*u_lane.rows_*", None),
+    ("lane stage 2 (product)", "gen_lane*u_lane.rows_*", "*", None),
+    ("normalizer and divider", "*", "u_eigen.normalizer.*", None),
+    ("normalizer and divider", "*", "u_eigen.divider.*", None),
+    ("normalizer and divider", "u_eigen.normalizer.*", "*", None),
+    ("normalizer and divider", "u_eigen.divider.*", "*", None),
+    ("lane products and sums into engines", "gen_lane*", "*", None),
+    ("quantizer", "u_quant*", "u_quant*", None),
+    ("packer", "u_packer*", "*", None),
+    ("packer", "*", "u_packer*", None),
+    ("eigen engine", "u_eigen*", "*", None),
+    ("covariance engine", "u_cov*", "*", None),
+    ("energy and port select", "u_energy*", "*", None),
+    ("energy and port select", "u_select*", "*", None),
+    ("ingress", "u_ingress*", "*", None),
+    ("control", "u_ctrl*", "*", None),
 ]
 
 
@@ -107,7 +108,7 @@ def main():
         fail = sum(1 for entry in items if entry[0] < 0)
         print(f"{label:34s} {fail:6d} {items[0][0]:7.1f}  " + " ".join(f"{count:8d}" for count in counts))
         worst_lines.append(f"{label}\t{items[0][2]}\t{items[0][3]}")
-    with open(f"{args.out}/worst_paths.txt", "w") as handle:
+    with open(os.path.join(args.out, "worst_paths.txt"), "w") as handle:
         handle.write("\n".join(worst_lines) + "\n")
 
 
