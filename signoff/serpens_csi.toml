@@ -72,6 +72,11 @@ built = "$flow/views/serpens_csi.lef"
 committed = "views/serpens_csi_*.lib"
 built = "$flow/views/serpens_csi_*.lib"
 
+# Release 1.3 speed grade: the core clock at 1474.56 MHz (12 x 122.88 MHz) in func mode.
+[[goal]]
+figure = "period_ns"
+max = 0.678168
+
 # Release 1.2 targets, on release 1.0's workload and window at TT. The power target is 1.0's
 # 114.6 mW less 90% of the SRAMs' idle energy and a quarter of the sequential and clock power
 # (runs/power-01.rst), since 60 mW lies below what any gating leaves.
