@@ -4,7 +4,8 @@ Design review
 The architecture was reviewed against the requirements before design work
 began, by reviewers who had no part in the plan and worked concrete cases
 through it. A second reading of the plan and the requirements added cases
-R2-1 to R2-5, and the review of the release 1.2 plan added DR-14 to DR-16. Each row gives the failing case, its severity, the fix in the
+R2-1 to R2-5, the review of the release 1.2 plan added DR-14 to DR-16, and
+that of the 1474.56 MHz grade (release 1.3) DR-17 to DR-19. Each row gives the failing case, its severity, the fix in the
 design, and the test or run that covers it. Run names refer to the top-level
 testbench (``tb/serpens_csi_tb.sv``, selected by ``+test=NAME``) unless they
 name another check.
@@ -147,6 +148,38 @@ name another check.
      - none
      - no fix needed at 1.0's 10.5% against a cap of 32%
      - SLVT check on the 1.2 layout
+   * - DR-17
+     - the accumulator group times cross paths from ``acc_b`` into ``acc_a``
+       and back, through two gated leaves, although these paths never carry
+       data
+     - medium
+     - each accumulator adds the term into itself with its own adder, and
+       ``sel_2`` reaches only the two gate enables, so the cross paths leave
+       the design. The study of the 1.2 layout at 678.168 ps
+       (``runs/speed-01.rst``) found them 7.7 ps worse than the self-loops
+       through the same logic, and the self-loops 31.6 ps slower than in 1.0
+     - accumulator-loop trace (``make check-accumulator-loops``: self-loops
+       only, one stage each); the accumulator group's slack at SS in
+       sign-off; the locked bench
+   * - DR-18
+     - at 678.168 ps the ready ports keep 345 ps of the period, not the
+       382 ps of the other stream ports
+     - low
+     - the ready paths are budgeted against 345 ps; ``rpt_ready`` missed by
+       15.0 ps on the 1.2 layout at the new period and is repaired with the
+       rest
+     - sign-off timing of the port paths at SS (``ports.rpt`` of ``make
+       endpoint-slack``) and sign-off's port-register skew check
+   * - DR-19
+     - the one spare cycle of the iteration loop could be given to a stage
+       after Vt and sizing were spent on the path that needs it
+     - low
+     - the stage is decided from the first measurement: lane stage 1 and the
+       normalizer missed by no more than the quantizer outside the loop, so
+       the loop takes no stage and keeps 21 cycles, and Vt, sizing and the
+       tree were worked on the netlist with the DR-17 change alone
+     - iteration-latency check (at most 22 cycles) with the locked bench;
+       sign-off timing at SS
    * - R2-1
      - carrier A's last word is taken with ``ENABLE`` high and carrier B's
        first word waiting; the core restarts with A's configuration

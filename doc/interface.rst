@@ -22,7 +22,8 @@ Ports
    * - ``clk``
      - in
      - 1
-     - core clock, 1351.68 MHz (739.82 ps)
+     - core clock, 1474.56 MHz (678.168 ps) in release 1.3, 1351.68 MHz
+       (739.82 ps) in releases 1.0 to 1.2
    * - ``rst_n``
      - in
      - 1

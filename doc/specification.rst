@@ -7,9 +7,11 @@ estimates of up to 32 CSI-RS ports, picks the group of four ports a
 polarization with the most wideband energy, builds the 8x8 covariance of that
 group for each subband, finds one or two eigenvectors per subband by power
 iteration, and quantizes them into PMI fields for the UCI encoder. It is one
-flat ASAP7 block clocked at 1351.68 MHz (739.82 ps, 11 times the 122.88 MHz
-sample rate) with 14 SRAM macros, and it serves every carrier's reports one at a
-time.
+flat ASAP7 block with 14 SRAM macros, and it serves every carrier's reports
+one at a time. Release 1.3 is clocked at 1474.56 MHz (678.168 ps, 12 times
+the 122.88 MHz sample rate); releases 1.0 to 1.2 are the 1351.68 MHz grade
+(739.82 ps, 11 times). The function and the cycle counts are the same in
+both grades (see `Speed grades`_).
 
 The ports, registers, report format and reset behaviour are in
 :doc:`interface`. This document gives the arithmetic, exactly enough to be
@@ -337,6 +339,44 @@ cycle count runs from the first accepted estimate word to the accepted
 
 At 8 lanes the margin is about 7%, so the per-subband overheads are kept to a
 few cycles.
+
+Speed grades
+~~~~~~~~~~~~
+
+The two grades share the RTL function, the cycle counts, the outline and the
+pins. Only the core clock and the time figures that follow from it differ.
+The block is timed at SS (0.63 V, 100 C) with 22 ps of setup and 8 ps of hold
+uncertainty and 5% derates in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1351.68 MHz (releases 1.0 to 1.2)
+     - 1474.56 MHz (release 1.3)
+   * - ``clk`` period
+     - 739.82 ps
+     - 678.168 ps
+   * - power iteration, 4 lanes
+     - 21 cycles (limit 22), 15.5 ns
+     - 21 cycles (limit 22), 14.2 ns
+   * - full report, 4 lanes (locked workload)
+     - 16,099 cycles (limit 20,000), 11.91 us
+     - 16,099 cycles (limit 20,000), 10.92 us
+   * - block share of a stream input path (296 ps outside)
+     - 444 ps
+     - 382 ps
+   * - block share of ``est_ready`` and ``rpt_ready`` (333 ps outside)
+     - 407 ps
+     - 345 ps
+   * - half-period budget on ``rst_n`` and the scan ports
+     - 369.91 ps
+     - 339.084 ps
+   * - bound on the ``apb_clk`` to ``clk`` crossings
+     - 739.82 ps
+     - 678.168 ps
+
+APB and scan shift run at 100 MHz in both grades.
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
