@@ -496,6 +496,67 @@ allows at most 32% SLVT.
      - 8,359
      - share script on the final layout of flow-14
 
+Timing closure at 678.168 ps
+----------------------------
+
+Release 1.3 runs the same flow at 678.168 ps, with the constraints moved to
+the new period and one RTL change. Timed with the new constraints, release
+1.2's layout missed by 45.2 ps at SS on 1,375 endpoints, and the misses were
+spread over every class of path, each one brought by 1.2's repair to just
+above zero at 739.82 ps (``runs/speed-01.rst``). Wires were short on every
+worst path (2 to 33 ps), and the logic was mostly LVT, so the gap lay in the
+cells and not in placement.
+
+* Vt and sizing. The repairs behind the tree and on the global routes close
+  setup at the new period by themselves. They take the SLVT share from 12.3%
+  to 22.1% of the cells (24,924 of 112,856) and upsize flops on the worst
+  paths, against a cap of 32%. Nothing else in the flow changed, and the
+  routed layout reads +15.9 ps at SS.
+* Accumulators. Each lane accumulator adds into itself with its own adder
+  (DR-17), so the group holds self-loops alone, +41.4 ps at SS in the
+  final timing report.
+* The iteration loop takes no stage (DR-19). Lane stage 1 closes at +23.3
+  ps and the normalizer at +29.2 ps, so the loop keeps 21 of its 22 cycles.
+* The clock tree is unchanged. Its insertion at SS is 387.0 ps, and the
+  unshared part still costs 10 to 35 ps a path in derates. A shallower tree
+  was held back, since it would move every hold path, the SRAM leads and the
+  port-register offsets, and the repairs closed without it.
+
+.. list-table:: Worst setup slack at SS by path class, ps (``make endpoint-slack``: the router's timer on the final extraction)
+   :header-rows: 1
+
+   * - class
+     - 1.2 at 739.82 ps
+     - 1.2 at 678.168 ps
+     - 1.3 (flow-17)
+   * - quantizer
+     - +16.4
+     - -45.3
+     - +15.7
+   * - lane stage 2 (product)
+     - +25.6
+     - -36.1
+     - +20.1
+   * - input port
+     - +19.9
+     - -41.8
+     - +21.5
+   * - lane stage 1 (broadcast operand)
+     - +21.4
+     - -40.3
+     - +23.3
+   * - normalizer and divider
+     - +19.3
+     - -42.4
+     - +29.2
+   * - accumulator group
+     - +31.7 (cross A/B)
+     - -30.0 (cross A/B)
+     - +41.1 (self-loops only)
+
+The first column is the second less the 61.65 ps that the period lost, since
+the layout and its delays are the same.
+
 Timing margins
 --------------
 

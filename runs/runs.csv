@@ -46,3 +46,6 @@ proofs-03,2026-12-25,0b5f101,survivor proofs,,,,,,,,"scripts/prove_survivors.sh 
 ci-06,2026-12-25,8c5ca95,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, beside release run rel4's build: 20 passed, 0 failed in 16 min 55 s; route 513 s, mutants 493 s, early 202 s, accumulator loops 139 s"
 signoff-12,2026-12-25,8c5ca95,make release,16.5,0,11.1,0,0,36296,101323,"release run rel4 on a fresh clone, release 1.2: SIGNOFF PASS under --release, 30 passed, goals 6 of 6 (power 76.709 mW, cell area 16,027 um2, hold +11.07 ps at FF), record 18 of 18; own checks 13 passed; flow-16 rebuilt byte-equal; 46 min 28 s"
 ci-07,2026-12-25,0917db7,landing checks,,,,,,,,"dry run of .ci/run on a clean clone of the commit that records release 1.2, empty HOME, alone on the machine: 20 passed, 0 failed in 15 min 26 s; mutants 475 s, early 195 s"
+speed-01,2026-12-25,d86df03,timing study,-45.2,,11.1,,,,,"release 1.2's layout (flow-16) timed with the 1.3 constraints: sign-off --only timing (run speed01-timing) setup -45.2 ps at SS; make endpoint-slack 1,375 failing endpoints, worst -45.3 (quantizer), accumulator cross A/B -30.0 and self-loops -22.0; the same on 1.0's layout: self +9.6, cross +10.0; sign-off --only power (run speed01-power) 79.27 mW at TT; runs/speed-01.rst"
+flow-17,2026-12-25,6b50b2c,final,15.9,0,11.2,0,0,16414,,"release 1.3 layout at 678.168 ps, make final gds views in build/flow7, 8 min 0 s; flow's final timing: setup +15.9 ps at SS, accumulator group +41.4, hold +11.2/+11.4 ps at FF func/shift; SLVT 22.1%; rebuilt byte-equal after commit 85f75f4; runs/flow-17-speed-grade.rst"
+proofs-04,2026-12-25,e22dc9a,survivor proofs,,,,,,,,"make prove-survivors on the 1.3 RTL (lane accumulators with their own adders): 95, 101, 106, 109 and M105 proved equivalent, SURVIVOR PROOFS PASS in 12 min 32 s beside a sign-off run"
