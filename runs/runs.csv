@@ -49,3 +49,4 @@ ci-07,2026-12-25,0917db7,landing checks,,,,,,,,"dry run of .ci/run on a clean cl
 speed-01,2026-12-25,d86df03,timing study,-45.2,,11.1,,,,,"release 1.2's layout (flow-16) timed with the 1.3 constraints: sign-off --only timing (run speed01-timing) setup -45.2 ps at SS; make endpoint-slack 1,375 failing endpoints, worst -45.3 (quantizer), accumulator cross A/B -30.0 and self-loops -22.0; the same on 1.0's layout: self +9.6, cross +10.0; sign-off --only power (run speed01-power) 79.27 mW at TT; runs/speed-01.rst"
 flow-17,2026-12-25,6b50b2c,final,15.9,0,11.2,0,0,16414,,"release 1.3 layout at 678.168 ps, make final gds views in build/flow7, 8 min 0 s; flow's final timing: setup +15.9 ps at SS, accumulator group +41.4, hold +11.2/+11.4 ps at FF func/shift; SLVT 22.1%; rebuilt byte-equal after commit 85f75f4; runs/flow-17-speed-grade.rst"
 proofs-04,2026-12-25,e22dc9a,survivor proofs,,,,,,,,"make prove-survivors on the 1.3 RTL (lane accumulators with their own adders): 95, 101, 106, 109 and M105 proved equivalent, SURVIVOR PROOFS PASS in 12 min 32 s beside a sign-off run"
+signoff-13,2026-12-25,d2ebc57,make signoff,15.9,0,11.0,0,0,16414,104497,"run rec13, make signoff SIGNOFF_ARGS=--record on flow-17 rebuilt from an empty build (final DEF byte-equal, sha256 f877e7c9): SIGNOFF PASS, 29 passed, goals 7 of 7 (period 0.678168 ns, power 80.448 mW, cell area 16,414 um2, hold +11.04 ps at FF); own checks 13 passed; setup +15.9/+109.8/+154.3 ps at SS/TT/FF, accumulator group +41.4 at SS; 124 min in all at -j 7"
