@@ -14,8 +14,8 @@ ce44b1c) and from the project's own checks on it. The closing layout, run
 flow-15 (commit cf9a63a), differs from it only in the names of the spare
 cells' tie nets, with the same final timing. The power, IR drop and DRC
 figures are from sign-off run whole6 on the layout of flow-15 and say so. The
-section "Release 1.2" gives what release 1.2 changes, and its figures name
-the 1.2 runs.
+sections "Release 1.3" and "Release 1.2" give what those releases change, and
+their figures name their runs.
 
 Views
 -----
@@ -68,6 +68,57 @@ shift-mode SDC. At 100 MHz it leaves a setup slack of +4,255.1, +4,451.1 and
 The kit's extraction rules hold one corner, so the three parasitics files carry
 the same RC. Chip-level flat timing reads the netlist, one of them and the SDC
 of the mode.
+
+Release 1.3
+-----------
+
+Release 1.3 is the 1474.56 MHz grade: ``clk`` at 678.168 ps in functional
+mode, with the function, ``ID`` (0x53430101), outline, pins, pin order, macro
+placement and power grid of release 1.2. APB and scan shift stay at 100 MHz.
+Its RTL differs from 1.2's in one place: each lane accumulator has an adder
+of its own (DR-17), which software cannot see. The layout is new, so the
+netlist, parasitics, GDS and timing models of 1.3 replace 1.2's as a whole,
+and scan patterns must be generated from the 1.3 netlist.
+
+.. list-table:: What release 1.3 changes for the chip (1.2: sign-off run rec12 on layout flow-16; 1.3: sign-off run rec13 on layout flow-17)
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - release 1.3
+   * - ``clk`` period in functional mode
+     - 739.82 ps
+     - 678.168 ps
+   * - block share of a stream path (296 ps outside / 333 ps outside)
+     - 444 / 407 ps
+     - 382 / 345 ps
+   * - ``rst_n`` and scan port budgets (half the period)
+     - 369.91 ps
+     - 339.084 ps
+   * - ``apb_clk`` to ``clk`` crossing bound (one period)
+     - 739.82 ps
+     - 678.168 ps
+   * - ``clk`` insertion in the timing models, SS / TT / FF
+     - 430.5 / 322.8 / 265.9 ps
+     - 424.0 / 317.0 / 258.8 ps
+   * - ``apb_clk`` insertion, SS / TT / FF
+     - 86.4 / 65.6 / 54.7 ps
+     - 106.7 / 79.8 / 65.9 ps
+   * - power on the workload at TT (estimate)
+     - 76.7 mW at 739.82 ps
+     - 80.4 mW at 678.168 ps (SRAM 49.3, sequential 12.1, clock 6.0, combinational 13.0)
+   * - hold slack inside the block, FF
+     - +11.1 ps
+     - +11.0 ps
+   * - pins, pin order, LEF abstract
+     - equal to 1.0's
+     - equal to 1.2's
+
+Insertion figures are the ``max_clock_tree_path`` fall arcs of the committed
+models at their smallest input slew (1.2's FF figure read that way is
+265.9 ps). The chip's tree must be balanced to the 1.3 models, and its
+stream neighbours must meet the 296 ps and 333 ps budgets at the faster
+clock. A chip that keeps the 1351.68 MHz grade takes release 1.2.
 
 Release 1.2
 -----------
@@ -229,7 +280,8 @@ synchronizer or in a held bus that a synchronized enable qualifies, but one of
 these needs a bound on the delay from ``apb_clk`` to ``clk``. When a report
 starts, the core copies ``CFG`` on a ``clk`` edge, and ``CFG`` must be stable
 for a core cycle around that edge. The functional-mode constraints bound every
-path from ``apb_clk`` to ``clk`` to 739.82 ps (one core period), and that
+path from ``apb_clk`` to ``clk`` to one core period (678.168 ps in release
+1.3, 739.82 ps before), and that
 bound is what keeps the copy whole. The chip must keep this maximum delay when
 it times the block flat, and must run ``clk`` at its specified period. A run
 with a core period above about 3.5 ns, far outside the specification, showed
@@ -288,10 +340,11 @@ Port timing
 The functional-mode budgets count from the mean clock arrival at the block's
 registers. If the chip balances its tree as above, an input budget is the
 time after the clock edge at which the neighbour's data reaches the pin, and
-an output budget is what the block leaves the neighbour of the 739.82 ps
+an output budget is what the block leaves the neighbour of the 678.168 ps
 period. The columns at SS, TT and FF give the same limits counted from the
-edge at the ``clk`` pin, with the block's 22 ps of setup uncertainty in the
-output times.
+edge at the ``clk`` pin for release 1.3, from the mean register arrival of
+layout flow-17 (387.0, 296.6 and 246.8 ps, own clock check), with the block's
+22 ps of setup uncertainty in the output times.
 
 .. list-table:: Functional mode, ``clk`` ports, ps
    :header-rows: 1
@@ -303,24 +356,24 @@ output times.
      - FF
    * - ``est_data``, ``est_valid`` (in)
      - arrive by 296 after the clock
-     - by 628.4
-     - by 552.4
-     - by 510.5
+     - by 683.0
+     - by 592.6
+     - by 542.8
    * - ``rpt_ready`` (in)
      - arrive by 333 after the clock
-     - by 665.4
-     - by 589.4
-     - by 547.5
+     - by 720.0
+     - by 629.6
+     - by 579.8
    * - ``est_ready`` (out)
      - leave 333 for the estimator
-     - valid by 717.2
-     - valid by 641.2
-     - valid by 599.3
+     - valid by 710.2
+     - valid by 619.8
+     - valid by 570.0
    * - ``rpt_data``, ``rpt_valid``, ``rpt_last`` (out)
      - leave 296 for the encoder
-     - valid by 754.2
-     - valid by 678.2
-     - valid by 636.3
+     - valid by 747.2
+     - valid by 656.8
+     - valid by 607.0
 
 Every input may change from the clock edge at the block's registers on (a
 minimum input delay of 0), and every output holds until then. The other ports
@@ -339,7 +392,7 @@ have these budgets:
      - 5 ns of 10 ns
    * - ``rst_n``
      - ``clk``
-     - 369.91 ps (half the period)
+     - 339.084 ps (half the period; 369.91 ps up to 1.2)
      - 5 ns of 10 ns
    * - ``apb_rst_n``
      - ``apb_clk``
@@ -347,10 +400,14 @@ have these budgets:
      - 5 ns of 10 ns
    * - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - ``clk`` (functional), both clocks (shift)
-     - 369.91 ps (half the period)
+     - 339.084 ps (half the period; 369.91 ps up to 1.2)
      - 5 ns of 10 ns
 
-The ports meet these with room (own checks on flow-14):
+The ports meet these with room. The table below is release 1.0's (own checks
+on flow-14). On release 1.3's layout the worst stream paths at SS keep
++21.5 ps from ``est_valid``, +27.0 ps from ``rpt_ready``, +70.6 ps to
+``est_ready`` and +124.3 ps to ``rpt_valid`` (``make endpoint-slack`` on
+flow-17, ``ports.rpt``).
 
 .. list-table:: Worst port slack, functional mode, ps
    :header-rows: 1
@@ -448,6 +505,8 @@ straps. The SRAM power used for the block's drop is 3 mW for each
      - sign-off run whole6 (layout flow-15)
 
 The workload runs ``clk`` at 0.74 ns and ``apb_clk`` at 10 ns for 36.7 us.
+Release 1.3's power figure comes from the same cycles with ``clk`` at
+0.678 ns, for 33.7 us.
 Its activity comes from a simulation without cell delays, so glitch power is
 left out.
 
