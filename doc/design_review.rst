@@ -159,8 +159,9 @@ name another check.
        (``runs/speed-01.rst``) found them 7.7 ps worse than the self-loops
        through the same logic, and the self-loops 31.6 ps slower than in 1.0
      - accumulator-loop trace (``make check-accumulator-loops``: self-loops
-       only, one stage each); the accumulator group's slack at SS in
-       sign-off; the locked bench
+       only, one stage each, and a copy in the 1.2 form that must fail); the
+       accumulator group's slack at SS in sign-off; the locked bench. Sign-off
+       run rec13: self-loops alone, group +41.4 ps at SS
    * - DR-18
      - at 678.168 ps the ready ports keep 345 ps of the period, not the
        382 ps of the other stream ports
@@ -169,7 +170,8 @@ name another check.
        15.0 ps on the 1.2 layout at the new period and is repaired with the
        rest
      - sign-off timing of the port paths at SS (``ports.rpt`` of ``make
-       endpoint-slack``) and sign-off's port-register skew check
+       endpoint-slack``) and sign-off's port-register skew check. On the 1.3
+       layout: ``rpt_ready`` +27.0 ps, ``est_ready`` +70.6 ps at SS
    * - DR-19
      - the one spare cycle of the iteration loop could be given to a stage
        after Vt and sizing were spent on the path that needs it
@@ -179,7 +181,7 @@ name another check.
        the loop takes no stage and keeps 21 cycles, and Vt, sizing and the
        tree were worked on the netlist with the DR-17 change alone
      - iteration-latency check (at most 22 cycles) with the locked bench;
-       sign-off timing at SS
+       sign-off timing at SS. Sign-off run rec13: 21 cycles, setup +15.9 ps
    * - R2-1
      - carrier A's last word is taken with ``ENABLE`` high and carrier B's
        first word waiting; the core restarts with A's configuration
