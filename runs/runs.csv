@@ -50,3 +50,6 @@ speed-01,2026-12-25,d86df03,timing study,-45.2,,11.1,,,,,"release 1.2's layout (
 flow-17,2026-12-25,6b50b2c,final,15.9,0,11.2,0,0,16414,,"release 1.3 layout at 678.168 ps, make final gds views in build/flow7, 8 min 0 s; flow's final timing: setup +15.9 ps at SS, accumulator group +41.4, hold +11.2/+11.4 ps at FF func/shift; SLVT 22.1%; rebuilt byte-equal after commit 85f75f4; runs/flow-17-speed-grade.rst"
 proofs-04,2026-12-25,e22dc9a,survivor proofs,,,,,,,,"make prove-survivors on the 1.3 RTL (lane accumulators with their own adders): 95, 101, 106, 109 and M105 proved equivalent, SURVIVOR PROOFS PASS in 12 min 32 s beside a sign-off run"
 signoff-13,2026-12-25,d2ebc57,make signoff,15.9,0,11.0,0,0,16414,104497,"run rec13, make signoff SIGNOFF_ARGS=--record on flow-17 rebuilt from an empty build (final DEF byte-equal, sha256 f877e7c9): SIGNOFF PASS, 29 passed, goals 7 of 7 (period 0.678168 ns, power 80.448 mW, cell area 16,414 um2, hold +11.04 ps at FF); own checks 13 passed; setup +15.9/+109.8/+154.3 ps at SS/TT/FF, accumulator group +41.4 at SS; 124 min in all at -j 7"
+slack13,2026-12-25,b9c247b,endpoint slack,15.7,,,,,,,"make endpoint-slack SLACK_MAX=100 on flow-17 as rebuilt by sign-off run rec13: 0 failing endpoints, 3,567 within 100 ps; worst by class quantizer +15.7, lane stage 2 +20.1, input port +21.5, lane stage 1 +23.3, normalizer and divider +29.2, accumulator self-loop +41.1; no accumulator cross path; runs/release-04.rst"
+signoff-14,2026-12-25,b9c247b,make release,15.9,0,11.0,0,0,16414,104497,"release run rel5 on a fresh clone, release 1.3: SIGNOFF PASS under --release, 30 passed, goals 7 of 7, record 18 of 18; own checks 13 passed; synthesized netlist, final DEF and final netlist byte-equal to rec13's; 121 min 32 s (flow 27 min 2 s beside CI, sign-off 82 min 22 s, own checks 11 min 42 s); runs/release-04.rst"
+ci-08,2026-12-25,c9d090b,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, beside release run rel5: 20 passed, 0 failed in 46 min 22 s, over the 40-minute bar under that load; route 1,283 s, mutants 675 s, early 556 s, accumulator loops 505 s"
