@@ -30,22 +30,24 @@ CHECKS = [
     ("equiv", "make check-equiv", 60),
     ("vt-share", "make check-vt", 5),
     ("hold-buffers", "make check-hold-buffers", 5),
-    ("accumulator-loops", "make check-accumulator-loops", 60),
+    # the synthesized netlist is all it reads, so it runs beside the layout lane once synthesis is done,
+    # through the script itself: a second make there could rewrite the stage stamps at the same time
+    ("accumulator-loops", "bash tools/own_accumulator_loops.sh", 60),
 ]
 
 # Lanes run side by side, each on the cores that its commands pin: the layout flow on 8, mutants on 4,
 # coverage on 1 to 2 and the short RTL checks on 2. Within a lane the checks run in this order.
 # Every make target of the layout lane rewrites the same stage stamps, so two of them must never run at once.
 LANES = [
-    ["flow", "early", "floorplan", "route", "clocks", "views", "scan-shift", "equiv", "vt-share", "hold-buffers",
-     "accumulator-loops"],
+    ["flow", "early", "floorplan", "route", "clocks", "views", "scan-shift", "equiv", "vt-share", "hold-buffers"],
     ["function-coverage"],
     ["function-mutants"],
-    ["model", "function-bench", "iteration-latency", "cfg-copy", "gate-idle", "unit-cov", "reset-xcheck"],
+    ["model", "function-bench", "iteration-latency", "cfg-copy", "gate-idle", "unit-cov", "reset-xcheck",
+     "accumulator-loops"],
 ]
 
 # checks that read what another lane builds
-NEEDS = {"reset-xcheck": ["flow"]}
+NEEDS = {"reset-xcheck": ["flow"], "accumulator-loops": ["flow"]}
 
 GROUPS = {"function": ["function-bench", "function-mutants", "function-coverage"]}
 
