@@ -53,3 +53,5 @@ signoff-13,2026-12-25,d2ebc57,make signoff,15.9,0,11.0,0,0,16414,104497,"run rec
 slack13,2026-12-25,b9c247b,endpoint slack,15.7,,,,,,,"make endpoint-slack SLACK_MAX=100 on flow-17 as rebuilt by sign-off run rec13: 0 failing endpoints, 3,567 within 100 ps; worst by class quantizer +15.7, lane stage 2 +20.1, input port +21.5, lane stage 1 +23.3, normalizer and divider +29.2, accumulator self-loop +41.1; no accumulator cross path; runs/release-04.rst"
 signoff-14,2026-12-25,b9c247b,make release,15.9,0,11.0,0,0,16414,104497,"release run rel5 on a fresh clone, release 1.3: SIGNOFF PASS under --release, 30 passed, goals 7 of 7, record 18 of 18; own checks 13 passed; synthesized netlist, final DEF and final netlist byte-equal to rec13's; 121 min 32 s (flow 27 min 2 s beside CI, sign-off 82 min 22 s, own checks 11 min 42 s); runs/release-04.rst"
 ci-08,2026-12-25,c9d090b,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, beside release run rel5: 20 passed, 0 failed in 46 min 22 s, over the 40-minute bar under that load; route 1,283 s, mutants 675 s, early 556 s, accumulator loops 505 s"
+ci-09,2026-12-25,884a1df,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, alone on the machine: 20 passed, 0 failed in 37 min 55 s; route 1,026 s, mutants 646 s, early 473 s, accumulator loops 434 s at the end of the layout lane"
+ci-10,2026-12-25,40f6411,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, alone on the machine, with the accumulator-loop trace beside the layout lane: 20 passed, 0 failed in 27 min 50 s; route 937 s, mutants 630 s, accumulator loops 467 s, early 451 s"

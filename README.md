@@ -6,31 +6,45 @@ estimates of up to 32 ports, picks the group of four ports a polarization with
 the most wideband energy, builds the 8x8 covariance of that group for each of
 up to 19 subbands, finds one or two eigenvectors per subband by power
 iteration, and packs the quantized PMI fields for the UCI encoder. It is one
-flat ASAP7 block at 1351.68 MHz (739.82 ps) with 14 SRAM macros and four
-complex MAC lanes.
+flat ASAP7 block at 1474.56 MHz (678.168 ps) with 14 SRAM macros and four
+complex MAC lanes. Releases 1.0 to 1.2 are the 1351.68 MHz grade (739.82 ps).
 
 ![placed layout, cells coloured by unit](doc/images/placed.png)
 
-The picture shows the layout of release 1.2 (run flow-16) with its cells
+The picture shows the layout of release 1.3 (run flow-17) with its cells
 coloured by RTL unit, the SRAMs named and the spare-cell clusters in black
 (`make unit-picture`). The routed layout is in `doc/images/routed.png`, the
 floorplan in `doc/images/floorplan.png`, and the physical design in
 `doc/physical_design.rst`.
 
+**Release 1.3: the 1474.56 MHz grade.** Release 1.3 is commit b9c247b. It
+runs `clk` at 678.168 ps in functional mode with the function, `ID`
+(0x53430101), outline, pins, pin order, macro placement, power grid and
+power budget of release 1.2. One RTL change was needed: each lane
+accumulator adds into itself with its own adder, so the accumulator path
+group holds self-loops alone (DR-17). The rest of the gap, 45.2 ps at SS on
+1.2's layout, was closed by the flow's repairs, mostly by Vt (SLVT from
+12.3% to 22.1% of cells); the tree and placement settings are 1.2's. The
+study of 1.2 at the new period is `runs/speed-01.rst`, the layout
+`runs/flow-17-speed-grade.rst`, how timing closed `doc/physical_design.rst`
+("Timing closure at 678.168 ps"), and what changes for the chip
+`doc/integration.rst` ("Release 1.3"). Sign-off run rec13 (`make signoff
+SIGNOFF_ARGS=--record` from an empty build) gave `SIGNOFF PASS` with goals
+7 of 7 and every own check passing.
+`make release` on a fresh clone of b9c247b (release run rel5,
+`runs/release-04.rst`) gave `SIGNOFF PASS` under the release bars (30
+passed, goals 7 of 7, record 18 of 18) and 13 own checks passing, with the
+layout rebuilt byte-equal. Release 1.3 is the signed-off release of the
+1474.56 MHz grade, and 1.2 stays the signed-off release of the 1351.68 MHz
+grade.
+
 **Release 1.2: power recovery on new base layers, signed off.** Release
-1.2 is commit 8c5ca95. It keeps the function of release 1.1 exactly, on the
-same outline, pins, pin order, macro placement and power grid, and cuts the
-power on the workload from 114.6 to 76.7 mW at TT. Each SRAM now has a clock gate of its own and is
-clocked only in its access cycles, 44 register groups with a load enable have
-gates of their own, the scan chains are stitched anew after the clock tree,
-and hold is repaired with delay cells, from 10,854 hold buffers to 1,471.
-Both SDCs limit the clock-path slew to 50 ps, which the tree meets at every
-corner. The power split of release 1.0 that set the 83.5 mW target is in
-`runs/power-01.rst`, the layout in `runs/flow-16-release-1-2.rst`, and what
-changes for the chip in `doc/integration.rst`, section "Release 1.2".
-`make release` on a fresh clone of 8c5ca95 (release run rel4,
-`runs/release-03.rst`) gave `SIGNOFF PASS` under the release bars with every
-goal met and every own check passing.
+1.2 is commit 8c5ca95, the signed-off release of the 1351.68 MHz grade. It
+cut the power on the workload from 114.6 to 76.7 mW at TT with per-macro
+SRAM clock gates, register-group clock gates, scan re-stitched after the
+tree and delay-cell hold repair (`runs/flow-16-release-1-2.rst`,
+`runs/power-01.rst`). `make release` on a fresh clone of 8c5ca95 (release
+run rel4, `runs/release-03.rst`) gave `SIGNOFF PASS` under the release bars.
 
 ## Releases
 
@@ -39,9 +53,11 @@ goal met and every own check passing.
 | 1.0 | 6d8a3b4 | first release | `make release` |
 | 1.1 | 9b3c2c2 | metal-only change of 1.0: `ID` reads 0x53430101, `STATUS` bit 1 reads `irq` (8 spare gates, 23 nets on M2 to M4) | `make release` (builds 1.0, makes the change on its routed database, signs off both) |
 | 1.2 | 8c5ca95 | full layout: per-macro SRAM clock gates, register-group clock gates, scan re-stitched after the tree, delay-cell hold repair, clock-path slew limit | `make release` |
+| 1.3 | b9c247b | 1474.56 MHz grade: `clk` at 678.168 ps, each lane accumulator with its own adder, full layout | `make release` |
 
-Releases 1.0, 1.1 and 1.2 were signed off by release runs rel2, rel3 and
-rel4 (`runs/release-01.rst`, `runs/release-02.rst`, `runs/release-03.rst`).
+Releases 1.0, 1.1, 1.2 and 1.3 were signed off by release runs rel2, rel3,
+rel4 and rel5 (`runs/release-01.rst`, `runs/release-02.rst`,
+`runs/release-03.rst`, `runs/release-04.rst`).
 The metal-only scripts of 1.1 stay in its commit: a later metal-only change
 of 1.2 would start from them.
 
@@ -56,40 +72,42 @@ the SRAMs' typical-only views.
 ## Targets and results
 
 Figures name the run that gave them. "Sign-off run rec12" is `make signoff
-SIGNOFF_ARGS=--record` on layout flow-16 (release 1.2), whose figures stand
-in `runs/signoff.csv`; release run rel4, the `make release` of 1.2 on a
-fresh clone, rebuilt the same layout and gave the same figures
-(`runs/release-03.rst`).
-Release 1.0's and 1.1's figures are from release run rel3, which rebuilt
-both. "Own checks" are the project's scripts on the same layout, run by the
-same `make signoff`.
+SIGNOFF_ARGS=--record` on layout flow-16 (release 1.2), and "sign-off run
+rec13" the same on layout flow-17 (release 1.3), rebuilt from an empty build
+folder; the figures of the later one stand in `runs/signoff.csv`. Release
+run rel4, the `make release` of 1.2 on a fresh clone, rebuilt 1.2's layout
+and gave the same figures (`runs/release-03.rst`). "Own checks" are the
+project's scripts on the same layout, run by the same `make signoff`. The
+figures of releases 1.0 and 1.1 are in `runs/release-02.rst` and in this
+file at commit 8c5ca95.
 
-| target | specification | release 1.0 | release 1.1 | release 1.2 | run |
-|---|---|---|---|---|---|
-| core clock, SS 0.63 V 100 C | 739.82 ps | setup +36.8 ps in func at SS; +159.7 at TT, +213.7 at FF | the same | +16.5 ps at SS, +136.4 at TT, +186.0 at FF | rel3; rec12 |
-| hold | 8 ps uncertainty; the block keeps +10 ps for the chip | +13.6 ps at FF in func and shift | the same | +11.1 ps at FF in func and shift; +18.8 at TT, +33.1 at SS | rel3; rec12 (`goals`) |
-| shift mode | 100 MHz | setup +4,255.1 ps at SS | the same | setup +4,196.3 ps at SS | rel3; rec12 |
-| power on the workload, TT (estimate) | 1.2: at most 83.5 mW (`runs/power-01.rst`) | 114.6 mW (SRAM 77.5, sequential 16.3, clock 6.6, combinational 14.3) | the same | 76.7 mW (SRAM 49.2, sequential 11.2, clock 5.3, combinational 11.0) | rel3; rec12 (`goals`) |
-| cell area | 1.2: at most 1.0's 17,780.9 um2 | 17,780.9 um2 | the same cells | 16,026.8 um2 | rel3; rec12 (`goals`) |
-| hold buffers | 1.2: at most half of 1.0's, 5,427 | 10,854 (9,750 on scan links) | the same | 1,471 (403 scan, 70 SRAM, 996 functional, 2 mixed) | own checks (`check-hold-buffers`) |
-| clock-path slew | 50 ps at every pin of the tree (1.2: in both SDCs, every corner) | 45.3 ps at TT, 51.7 at SS, 42.4 at FF | the same tree | 41.8 ps at SS, 34.6 at TT, 32.3 at FF, both modes | own checks (`check-clocks`) |
-| clock tree | skew at most 60 ps; port registers within 5% of the period | `clk` insertion 332.6 / 214.5 ps mean at SS / FF, skew 22.6 ps | the same | insertion 389.7 / 249.6 ps, skew 31.4 ps; port registers within 12.4 ps | own checks |
-| SRAM clocking | 1.2: a macro clocked exactly in its access cycles | clocked with its unit (52% of the cycles for the estimate banks) | the same | 18,012 accesses on the workload, as many macro clock edges, no pin moving with ce low | own checks (`check-gate-idle`) |
-| clock gating | gates closed when their units are idle, open in reset | 11 unit gates, each closed 8 cycles after its last phase | the same | 69 gates probed (11 unit, 44 group, 14 macro): none passes an edge while the core is idle, every unit and group gate open in reset | own checks (`check-gate-idle`) |
-| scan shift | 100 MHz, 16 chains | 16 chains shift a random pattern through | the same | 16 chains, re-stitched by clock leaf, shift a random pattern through | own checks |
-| full report, 32 ports, 19 subbands, rank 2, 8 iterations | 20,000 cycles at 4 lanes | 16,099 cycles | the same | 16,099 cycles | rec12 |
-| iteration latency | 22 cycles at 4 lanes | 21 cycles | the same | 21 cycles | own checks |
-| accumulator path group | slack at least 0 at SS, one register stage | +71.6 ps; lane loops one stage | the same | +35.0 ps; lane loops one stage | own checks |
-| size | about 104,000 synthesized cells (planned 80,000 placed) | 104,070 synthesized, 124,940 placed | the same | 91,346 synthesized, 101,323 placed | rec12 |
-| SLVT share | at most 32% | 10.5% of cells | the same | 12.3% | own checks |
-| outline, utilization | 1.5:1, 62% at freeze; die_area_um2 at most 61,160 | 61,160 um2; 61.84% after the swap, 63.18% placed | the same | the same outline; 60.27% after the swap, 61.44% placed, 61.9% by sign-off | own checks, rec12 |
-| static IR drop | at most 3% a rail | 0.79% (5.6 mV), an estimate | the same | 0.96% (6.7 mV) | rec12 |
-| router violations, DRC, LVS | none | 0; DRC 0 on the sampled windows; LVS pass | the same | 0; DRC 0 on the sampled windows; LVS pass | rec12 |
-| equivalence | final netlist equal to the RTL, scan held off | proved | proved against the patched RTL | proved; the merged RTL proved equal to 1.1's patched RTL before any power change | own checks, `runs/runs.csv` equiv-01 |
-| hand-off views | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin orders | built by `make views` | in `views/eco1/` of its commit | LEF equal to 1.0's; Liberty with the deeper tree (integration notes, "Release 1.2"); rebuilt 4 of 4 | rec12 (`rebuilt`), own checks |
-| bench, mutants | every run passes; 85% of 30 and 70% of 20 | 11 runs; 29 of 30, 17 of 20 | 12 runs; the same draw | 12 runs pass; 27 of 30 and 16 of 20 in the new draw; every survivor caught by an own check or proved equivalent | rec12, `make prove-survivors` |
-| coverage | 90% of lines and branches | 99.4%, 98.6% | 99.4%, 98.6% | 99.6%, 98.9% | rec12 |
-| landing checks | `.ci/run` within 40 minutes | | 24 passed, 0 failed, 28 min 0 s (CI run 187b7e7) | 20 passed, 0 failed, 16 min 55 s | CI run 8c5ca95 |
+| target | specification | release 1.2 (739.82 ps) | release 1.3 (678.168 ps) | run |
+|---|---|---|---|---|
+| core clock, SS 0.63 V 100 C | 1.3: 678.168 ps (1474.56 MHz); 1.0 to 1.2: 739.82 ps (1351.68 MHz) | setup +16.5 ps in func at SS; +136.4 at TT, +186.0 at FF | setup +15.9 ps in func at SS; +109.8 at TT, +154.3 at FF; period figure 0.678168 ns | rec12; rec13 (`goals`) |
+| hold | 8 ps uncertainty; the block keeps +10 ps for the chip | +11.1 ps at FF in func and shift; +18.8 at TT, +33.1 at SS | +11.0 ps at FF in func and shift; +18.9 at TT, +33.8 at SS | rec12; rec13 (`goals`) |
+| shift mode | 100 MHz | setup +4,196.3 ps at SS | setup +4,293.4 ps at SS | rec12; rec13 |
+| accumulator path group | slack at least 0 at SS, one register stage | +35.0 ps, its worst path a cross path from `acc_a` into `acc_b`; lane loops one stage | +41.4 ps, self-loops only (each accumulator with its own adder); lane loops one stage | rec12, rec13 (`timing`); own checks (`check-accumulator-loops`) |
+| stream ports (DR-18) | 296 ps outside on `est_data`, `est_valid`, `rpt_*` out; 333 ps on `est_ready`, `rpt_ready` | timed at 678.168 ps: -41.8 ps worst input port, -15.0 into the packer from `rpt_ready` | +21.5 ps from `est_valid`, +27.0 from `rpt_ready`, +70.6 to `est_ready`, +124.3 to `rpt_valid` | `make endpoint-slack` on flow-16 at 678.168 ps (speed-01) and on flow-17 |
+| power on the workload, TT (estimate) | at most 83.5 mW (`runs/power-01.rst`); 1.3: the same cycles at the faster clock | 76.7 mW (SRAM 49.2, sequential 11.2, clock 5.3, combinational 11.0) in 36.7 us | 80.4 mW (SRAM 49.3, sequential 12.1, clock 6.0, combinational 13.0, leakage 2.2) in 33.7 us | rec12; rec13 (`goals`) |
+| cell area | at most 1.0's 17,780.9 um2 | 16,026.8 um2 | 16,414.4 um2 | rec12; rec13 (`goals`) |
+| hold buffers | at most half of 1.0's, 5,427 | 1,471 (403 scan, 70 SRAM, 996 functional, 2 mixed) | 1,429 (430 scan, 259 SRAM, 736 functional, 4 mixed) | own checks (`check-hold-buffers`) |
+| clock-path slew | 50 ps at every pin of the tree, in both SDCs, every corner | 41.8 ps at SS, 34.6 at TT, 32.3 at FF, both modes | 41.2 ps at SS, 33.1 at TT, 29.6 at FF, both modes | own checks (`check-clocks`) |
+| clock tree | skew at most 60 ps; port registers within 5% of the period | `clk` insertion 389.7 / 249.6 ps mean at SS / FF, skew 31.4 ps; port registers within 12.4 ps | insertion 387.0 / 246.8 ps, skew 31.1 ps; port registers within 15.7 ps | own checks |
+| SRAM clocking | a macro clocked exactly in its access cycles | 18,012 accesses on the workload, as many macro clock edges, no pin moving with ce low | 14 macros probed, none with a miss | own checks (`check-gate-idle`) |
+| clock gating | gates closed when their units are idle, open in reset | 69 gates probed (11 unit, 44 group, 14 macro): none passes an edge while the core is idle | the same 69 gates, none open while idle | own checks (`check-gate-idle`) |
+| scan shift | 100 MHz, 16 chains | 16 chains, re-stitched by clock leaf, shift a random pattern through | the same, 17,823 flops in 16 chains | own checks |
+| full report, 32 ports, 19 subbands, rank 2, 8 iterations | 20,000 cycles at 4 lanes | 16,099 cycles | 16,099 cycles (10.9 us at 678.168 ps) | rec12; rec13 |
+| iteration latency (DR-19) | 22 cycles at 4 lanes | 21 cycles | 21 cycles, the locked bench | own checks (`check-iteration-latency`) |
+| size | about 104,000 synthesized cells (planned 80,000 placed) | 91,346 synthesized, 101,323 placed | 92,757 synthesized, 104,497 placed | rec12; rec13 |
+| SLVT share | at most 32% | 12.3% | 22.1% (24,924 of 112,856 cells) | own checks (`check-vt`) |
+| outline, utilization | 1.5:1, 62% at freeze; die_area_um2 at most 61,160 | the frozen outline; 60.27% after the swap, 61.44% placed, 61.9% by sign-off | the same outline; 60.64% after the swap, 62.02% placed, 62.6% by sign-off | own checks; rec12; rec13 |
+| static IR drop | at most 3% a rail | 0.96% (6.7 mV) | 1.00% (7.0 mV) | rec12; rec13 |
+| router violations, DRC, LVS | none | 0; DRC 0 on the sampled windows; LVS pass | 0; DRC 0 on the sampled windows; LVS pass | rec12; rec13 |
+| equivalence | final netlist equal to the RTL, scan held off | proved; the merged RTL proved equal to 1.1's patched RTL | final netlist proved equal to the 1.3 RTL | own checks, rec13 (`equiv`) |
+| hand-off views | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin orders | LEF equal to 1.0's; Liberty with the deeper tree; rebuilt 4 of 4 | LEF equal to 1.2's; Liberty of flow-17, each corner in a session of its own; rebuilt 4 of 4 | rec12; rec13 (`rebuilt`), own checks |
+| bench, mutants | every run passes; 85% of 30 and 70% of 20 | 12 runs pass; 27 of 30 and 16 of 20; every survivor caught by an own check or proved equivalent | 12 runs pass; 27 of 30 and 16 of 20, the same survivors; the proofs run again on the 1.3 RTL | rec12; rec13, `make prove-survivors` (proofs-04) |
+| coverage | 90% of lines and branches | 99.6%, 98.9% | 99.6%, 98.9% | rec12; rec13 |
+| landing checks | `.ci/run` within 40 minutes | 20 passed, 0 failed, 16 min 55 s | 20 passed, 0 failed, 27 min 50 s | CI runs 8c5ca95; 40f6411 (`runs/runs.csv` ci-10) |
 
 At 8 lanes, the same RTL takes 10,673 cycles for a full report (limit
 12,000) and 13 cycles an iteration (limit 14); the first synthesis at 8 lanes
@@ -101,9 +119,10 @@ gave 140,028 cells, which is why 4 lanes were chosen (`runs/synth-07-lanes.rst`)
 sign-off command on `signoff/serpens_csi.toml`, then the project's own
 checks, and prints the verdicts. It passes only on `SIGNOFF PASS` with no
 failed own check. `make release` does the same under the release bars. The
-configuration includes the locked limits and adds the goals of release 1.2:
-power at most 83.5 mW, cell area at most 17,780.9 um2, hold at least +10 ps
-at FF in both modes. Items that fail and are accepted for now would stand in
+configuration includes the locked limits and adds the goals of release 1.3:
+the core clock's period figure at most 0.678168 ns, so that sign-off holds
+the 1474.56 MHz grade, and, as in 1.2, power at most 83.5 mW, cell area at
+most 17,780.9 um2 and hold at least +10 ps at FF in both modes. Items that fail and are accepted for now would stand in
 `signoff/pending` with their figure and cause. The list is empty: nothing is
 pending.
 
@@ -112,7 +131,8 @@ every chain, the four-state reset simulation, the equivalence proof, the
 iteration latency, the CFG copy into the core, the clock gates (every gate
 shut while the core is idle and open in reset, each SRAM clocked exactly in
 its access cycles with its pins still in between), the accumulator-loop trace
-with its path group's slack, the SLVT share, the hold-buffer count, the
+(each lane accumulator a self-loop of one stage, and a copy in 1.2's
+cross-coupled form that must fail) with its path group's slack, the SLVT share, the hold-buffer count, the
 floorplan (utilization, pin sides and order, chains), the clock tree's
 insertion delay, skew and clock-path slew at every pin, corner and mode, and
 the hand-off views.
@@ -135,7 +155,8 @@ Known weak points:
   master holding PWDATA into the access phase, as APB requires. The
   equivalence proof lets both reads take any value.
 * The CFG copy needs CFG to stay still for a core cycle on each side of the
-  copy, which the 739.82 ps bound on the APB-to-core paths gives. A core
+  copy, which the one-period bound on the APB-to-core paths gives (678.168 ps
+  in release 1.3). A core
   period above about 3.5 ns, far outside the specification, lets a CFG write
   in during a report.
 * Seven mutants of the new draw survive the top-level bench (3 of 30, 4 of
@@ -148,8 +169,9 @@ Known weak points:
   estimate bank's macro gate without the unit gate's enable) are proved
   equivalent at their modules' outputs or macro pins by `make
   prove-survivors`, 95 and 109 under properties of the rest of the core that
-  the same script proves (`runs/proofs-03-gated.rst`). The proofs hold scan
-  off and assume 4 lanes. Mutant 105 of the 1.0 draw is proved equivalent,
+  the same script proves (`runs/proofs-03-gated.rst`), and again on the 1.3
+  RTL (run proofs-04 in `runs/runs.csv`). The proofs hold scan off and
+  assume 4 lanes. Mutant 105 of the 1.0 draw is proved equivalent,
   on the RTL before the gates and in its gated form
   (`runs/proofs-02-m105.rst`, `runs/proofs-03-gated.rst`).
 * SRAM timing, power and IR drop rest on the macros' typical-only abstract
@@ -169,13 +191,18 @@ Known weak points:
   the SRAM gates their repeaters, so `clk` reaches the registers 57 ps later
   at SS than in 1.0, and the setup margin at SS fell from +36.8 to +16.5 ps.
   The chip must balance its tree again (integration notes, "Release 1.2").
+* Release 1.3 keeps 1.2's clock tree: 387.0 ps of insertion at SS, whose
+  unshared part costs 10 to 35 ps a path in derates. A shallower tree was
+  not tried, since the repairs closed without it; setup at SS keeps +15.9
+  ps, the smallest margin of any release. The repairs took SLVT from 12.3%
+  to 22.1% of cells, and leakage at TT from 2.04 to 2.19 mW.
 * Registers without a reset behind a group gate load during a core reset,
   since every group gate is open in reset. None of these values reaches a
   port before it is written again (bench, reset X-check).
 * No spare flops: one with its clock tied would be an unclocked endpoint.
 * The design is above the planned 80,000 placed cells at every lane count;
   the limits now plan about 104,000 synthesized cells at four lanes, and
-  release 1.2 places 101,323.
+  release 1.2 places 101,323 and release 1.3 104,497.
 
 ## RTL freeze
 
@@ -237,9 +264,9 @@ KLayout and the `signoff` command, which is the project's sign-off. Only its
 `make ci` runs its checks side by side in four lanes: the layout flow at full
 size through detailed routing and GDS with its checks (early sign-off,
 floorplan, routing, clocks, views, scan shift, equivalence, SLVT share, hold
-buffers, accumulator loops); the sign-off command's mutants; its coverage; and
-the model, the bench, iteration latency, CFG copy, gate-idle, cov unit bench
-and four-state reset checks. It
+buffers); the sign-off command's mutants; its coverage; and the model, the
+bench, iteration latency, CFG copy, gate-idle, cov unit bench, four-state
+reset and, once synthesis is done, accumulator-loop checks. It
 prints one line per check with its time, and `N passed, N failed`.
 
 Figures that rest on the SRAM macros use their abstract views, which have a
