@@ -543,6 +543,24 @@ check-clocks-route-global: $(GROUTE_DB)
 
 .PHONY: check-clocks check-clocks-route-global
 
+# Structure of the trees of a stage (final, or a stage folder such as 8_cts or 10_global_route) at the
+# slow and the fast corner: cells by level, gates against their loads' centroids, and the stage-by-stage
+# path to the earliest and latest register. Estimates before routing: make clock-tree TREE_STAGE=8_cts
+TREE_STAGE ?= final
+TREE_PARASITICS = $(if $(filter final 11_%,$(TREE_STAGE)),$(FLOW_DIR)/$(TREE_STAGE)/$(DESIGN).spef,$(if $(filter 10_%,$(TREE_STAGE)),global_route,placement))
+define clock_tree
+	@echo "clock tree, $(1) corner, $(TREE_STAGE)"
+	@STAGE_DB=$(FLOW_DIR)/$(TREE_STAGE)/$(DESIGN).odb MODE_SDC=$(FUNC_SDC) CORNER=$(1) CORNER_LIBS='$(2)' \
+		PARASITICS=$(TREE_PARASITICS) REPORT_DIR=$(FLOW_DIR)/tree/$(TREE_STAGE)/$(1) $(PNR_RUN) flow/clock_tree.tcl \
+		> $(FLOW_DIR)/tree/$(TREE_STAGE)/$(1).log 2>&1 || { tail -n 20 $(FLOW_DIR)/tree/$(TREE_STAGE)/$(1).log; exit 1; }
+endef
+clock-tree:
+	mkdir -p $(FLOW_DIR)/tree/$(TREE_STAGE)
+	$(call clock_tree,slow,$(SLOW_LIBS))
+	$(call clock_tree,fast,$(FAST_LIBS))
+
+.PHONY: clock-tree
+
 # Checks of the routed layout, after the stage variables above
 check-route: $(FINAL_DB)
 	python3 scripts/route_check.py --route-log $(ROUTE_DIR)/log.txt $(HOLD_ECO_DIR)/log.txt --reports $(FINAL_DIR)
