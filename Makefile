@@ -271,8 +271,15 @@ prove-survivors-self-test:
 check-accumulator-loops: $(NETLIST)
 	bash tools/own_accumulator_loops.sh
 
+# SLVT share: the specification's cap on the placed design, and the release's own cap on the final layout
 check-vt: $(DETAIL_DB)
 	python3 scripts/vt_share.py $(PLACED_DEF)
+	python3 scripts/vt_share.py $(FLOW_DIR)/final/$(DESIGN).def --limit $(FINAL_SLVT_LIMIT)
+
+# Clock group power of the last whole sign-off run, against the limit that run clock-01 set
+check-clock-power:
+	python3 scripts/clock_power.py --report $(SIGNOFF_DIR)/whole-$(DESIGN)/report.json \
+		--clock-limit $(CLOCK_POWER_LIMIT) --leakage-before $(LEAKAGE_BEFORE) --pending signoff/pending
 
 # Hold cells of the final netlist as it stands, so make final first. It builds nothing, and can read
 # another run's netlist (FLOW_DIR=build/flow5 for release 1.0).
@@ -285,7 +292,7 @@ ci:
 
 .PHONY: signoff-function signoff-function-bench signoff-function-mutants signoff-function-coverage \
 	signoff-early check-iteration-latency check-cfg-copy check-gate-idle check-gate-idle-self-test check-gate-idle-macro-self-test \
-	check-reset-xcheck check-accumulator-loops check-vt check-hold-buffers check-route ci signoff \
+	check-reset-xcheck check-accumulator-loops check-vt check-clock-power check-hold-buffers check-route ci signoff \
 	prove-survivors prove-survivors-self-test
 
 # Whole sign-off: every stage to GDS and the views, the command on the design, then the project's own
@@ -531,7 +538,9 @@ define clock_checks
 	$(call clock_report,shift,fast,$(SHIFT_SDC),$(FAST_LIBS),$(1),$(2),$(or $(3),$(1)/$(DESIGN).spef))
 	python3 scripts/clock_summary.py --reports $(2) --skew-limit $(CLOCK_SKEW_LIMIT) \
 		--slew-limit $(CLOCK_SLEW_LIMIT) --port-offset-pct $(PORT_OFFSET_PCT) \
-		--port-offset-limit $(PORT_OFFSET_LIMIT) | tee $(2)/summary.txt
+		--port-offset-limit $(PORT_OFFSET_LIMIT) --register-offset-limit $(PORT_OFFSET_LIMIT) \
+		--mean-limit clk $(CLOCK_MEAN_LIMIT) --mean-limit apb_clk $(APB_CLOCK_MEAN_LIMIT) \
+		--pending signoff/pending | tee $(2)/summary.txt
 endef
 
 check-clocks: $(FINAL_DB)

@@ -112,9 +112,19 @@ CLOCK_SKEW_LIMIT = 60
 CLOCK_SLEW_LIMIT = 50
 PORT_OFFSET_PCT = 5
 PORT_OFFSET_LIMIT = 30
+# Mean register arrival at SS, the pin included, and every clk register within PORT_OFFSET_LIMIT of it
+CLOCK_MEAN_LIMIT = 300
+APB_CLOCK_MEAN_LIMIT = 70
 
 # Hold cells of the final netlist, half the count of release 1.0
 HOLD_BUFFER_LIMIT = 5427
+
+# SLVT share of the final layout, at most release 1.3's, whose leakage at TT was 2.19 mW
+FINAL_SLVT_LIMIT = 22.1
+LEAKAGE_BEFORE = 2.19
+# Clock group at TT on the workload: release 1.3's 5.965 mW less half of the 2.357 mW in its buffers
+# above the leaves (run clock-01)
+CLOCK_POWER_LIMIT = 4.79
 
 # Floorplan check
 UTILIZATION_TOLERANCE = 0.5

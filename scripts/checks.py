@@ -33,13 +33,16 @@ CHECKS = [
     # the synthesized netlist is all it reads, so it runs beside the layout lane once synthesis is done,
     # through the script itself: a second make there could rewrite the stage stamps at the same time
     ("accumulator-loops", "bash tools/own_accumulator_loops.sh", 60),
+    # reads the whole sign-off run, so only among the checks that follow one
+    ("clock-power", "make check-clock-power", 5),
 ]
 
 # Lanes run side by side, each on the cores that its commands pin: the layout flow on 8, mutants on 4,
 # coverage on 1 to 2 and the short RTL checks on 2. Within a lane the checks run in this order.
 # Every make target of the layout lane rewrites the same stage stamps, so two of them must never run at once.
 LANES = [
-    ["flow", "early", "floorplan", "route", "clocks", "views", "scan-shift", "equiv", "vt-share", "hold-buffers"],
+    ["flow", "early", "floorplan", "route", "clocks", "views", "scan-shift", "equiv", "vt-share", "hold-buffers",
+     "clock-power"],
     ["function-coverage"],
     ["function-mutants"],
     ["model", "function-bench", "iteration-latency", "cfg-copy", "gate-idle", "unit-cov", "reset-xcheck",
@@ -51,9 +54,12 @@ NEEDS = {"reset-xcheck": ["flow"], "accumulator-loops": ["flow"]}
 
 GROUPS = {"function": ["function-bench", "function-mutants", "function-coverage"]}
 
+# checks that read a whole sign-off run, which the landing checks do not make
+AFTER_SIGNOFF = ["clock-power"]
+
 # The project's own checks that follow a whole sign-off run, on the layout that it judged
 OWN = ["iteration-latency", "cfg-copy", "gate-idle", "reset-xcheck", "floorplan", "route", "clocks", "views", "scan-shift",
-       "equiv", "vt-share", "hold-buffers", "accumulator-loops"]
+       "equiv", "vt-share", "hold-buffers", "accumulator-loops", "clock-power"]
 
 print_lock = threading.Lock()
 running = set()
@@ -112,7 +118,7 @@ def main():
             print(f"unknown check: {' '.join(sorted(unknown))}")
             return 2
     else:
-        wanted = set(names)
+        wanted = set(names) - set(AFTER_SIGNOFF)
 
     unplaced = set(names) - {name for lane in LANES for name in lane}
     if unplaced:

@@ -62,6 +62,25 @@ def parse_report(path, mode, corner):
     return sinks, figures
 
 
+PENDING_KEYS = ("clock-mean-", "clock-register-offset")
+
+
+def read_pending(path):
+    """Rows of the pending list that name a bound of this check, with their reasons."""
+    if path is None:
+        return {}
+    if not Path(path).exists():
+        return {}
+    rows = {}
+    for line in Path(path).read_text().splitlines():
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        key, _, reason = line.strip().partition(" ")
+        if key.startswith(PENDING_KEYS):
+            rows[key] = reason.strip()
+    return rows
+
+
 def fmt(value):
     return "-" if value is None else f"{value:.1f}"
 
@@ -86,10 +105,23 @@ def main():
                              "in percent of the period")
     parser.add_argument("--port-offset-limit", type=float, default=30.0,
                         help="the same distance in ps, the smaller of the two applies")
+    parser.add_argument("--register-offset-limit", type=float, default=None,
+                        help="largest distance of the earliest and the latest flop from the flop mean in ps, "
+                             "for the clocks of --skew-clocks, every mode and corner")
+    parser.add_argument("--mean-limit", nargs=2, action="append", default=[], metavar=("CLOCK", "PS"),
+                        help="largest mean flop arrival of CLOCK at --mean-corner; may be repeated")
+    parser.add_argument("--mean-corner", default="slow")
+    parser.add_argument("--pending", default=None,
+                        help="pending list: a row 'clock-mean-CLOCK' or 'clock-register-offset' keeps that bound "
+                             "open instead of failed; a listed bound that is met fails the check")
     args = parser.parse_args()
+    mean_limits = {clock: float(limit) for clock, limit in args.mean_limit}
+    pending = read_pending(args.pending)
 
     rows = []
     exceeded = []
+    kept_open = []
+    listed = {}
     checked = 0
     for mode in args.modes:
         for corner in args.corners:
@@ -113,12 +145,33 @@ def main():
                 if figure["clock_path_slew_limit"] is not None:
                     bounds.append(("clock-path slew, SDC limit", "clock_path_slew", figure["clock_path_slew_limit"]))
 
+                figure["earliest_offset"] = flops[2] - flops[1]
+                figure["latest_offset"] = flops[3] - flops[2]
+                figure["mean_arrival"] = flops[2]
+                where["earliest_offset"] = where["latest_offset"] = "the flop mean"
+                where["mean_arrival"] = "the flops"
+                keys = {}
+                if args.register_offset_limit is not None and clock in args.skew_clocks:
+                    bounds.append(("earliest flop from the mean", "earliest_offset", args.register_offset_limit))
+                    bounds.append(("latest flop from the mean", "latest_offset", args.register_offset_limit))
+                    keys["earliest_offset"] = keys["latest_offset"] = "clock-register-offset"
+                if clock in mean_limits and corner == args.mean_corner:
+                    bounds.append(("mean flop arrival", "mean_arrival", mean_limits[clock]))
+                    keys["mean_arrival"] = f"clock-mean-{clock}"
+
                 failed = False
                 for label, name, limit in bounds:
                     checked += 1
+                    key = keys.get(name)
+                    if key in pending:
+                        listed[key] = listed.get(key, False) or figure[name] > limit
                     if figure[name] > limit:
-                        failed = True
-                        exceeded.append(f"{place}: {label} {figure[name]:.1f} ps over {limit:.1f} ps at {where[name]}")
+                        line = f"{place}: {label} {figure[name]:.1f} ps over {limit:.1f} ps at {where[name]}"
+                        if key in pending:
+                            kept_open.append(f"{line} (pending: {pending[key]})")
+                        else:
+                            failed = True
+                            exceeded.append(line)
 
                 sram = "-"
                 if "sram_offset_min" in figure:
@@ -139,11 +192,23 @@ def main():
     print(f"Bounds: skew of {' '.join(args.skew_clocks)} {args.skew_limit:.1f}, port registers "
           f"{args.port_offset_pct:g}% of the period or {args.port_offset_limit:.1f}, clock-path slew "
           f"{args.slew_limit:.1f} at {args.slew_corner}, and any clock-path limit of the SDC.")
+    if args.register_offset_limit is not None:
+        print(f"Every flop of {' '.join(args.skew_clocks)} within {args.register_offset_limit:.1f} of the flop mean.")
+    for clock, limit in mean_limits.items():
+        print(f"Mean flop arrival of {clock} at most {limit:.1f} at {args.mean_corner}.")
+    for key in pending:
+        if not listed.get(key, False):
+            exceeded.append(f"pending row {key} lists a bound that is met or not checked: remove the row")
+    for line in kept_open:
+        print(f"OPEN {line}")
     for line in exceeded:
         print(f"FAIL {line}")
     if exceeded:
         print(f"CLOCK CHECK FAIL: {len(exceeded)} of {checked} bounds exceeded")
         return 1
+    if kept_open:
+        print(f"CLOCK CHECK OPEN: {len(kept_open)} of {checked} bounds exceeded, each listed in {args.pending}")
+        return 0
     print(f"CLOCK CHECK PASS: {checked} bounds met")
     return 0
 

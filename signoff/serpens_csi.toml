@@ -77,13 +77,14 @@ built = "$flow/views/serpens_csi_*.lib"
 figure = "period_ns"
 max = 0.678168
 
-# Release 1.2 targets, on release 1.0's workload and window at TT. The power target is 1.0's
-# 114.6 mW less 90% of the SRAMs' idle energy and a quarter of the sequential and clock power
-# (runs/power-01.rst), since 60 mW lies below what any gating leaves.
+# Release 1.2 targets, on release 1.0's workload and window at TT. The power target of 1.2 was
+# 1.0's 114.6 mW less 90% of the SRAMs' idle energy and a quarter of the sequential and clock power
+# (runs/power-01.rst), since 60 mW lies below what any gating leaves. Release 1.4 holds the block
+# below release 1.3's 80.45 mW on the same workload.
 
 [[goal]]
 figure = "power_mw"
-max = 83.5
+max = 80.4
 
 [[goal]]
 figure = "cell_area_um2"
