@@ -75,9 +75,15 @@ SPARE_CELLS = NAND2x1_ASAP7_75t_L*8 NOR2x1_ASAP7_75t_L*8 NAND2x2_ASAP7_75t_L*2 N
 SPARE_TIE_CELL = TIELOx1_ASAP7_75t_L
 SPARE_TIE_FANOUT = 8
 
-# Clock tree, estimated on M5 and with trunks from M4 up
+# Clock trees, estimated on M5 and with leaf wires from M4 up. CLOCK_TREE = builder is the tree
+# builder's own tree of releases 1.0 to 1.3 (flow/cts.tcl); planned is the trunk, root and taps of
+# flow/cts_planned.tcl, balanced at the registers (run clock-02)
+CLOCK_TREE = builder
 CLOCK_WIRE_LAYER = M5
 CLOCK_MIN_LAYER = M4
+SRAM_CLOCK_LEAD = 50
+
+# The tree builder's tree
 CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
 # No BUFx4: the tree builder gave it nets of up to 100 um, which came near the 50 ps bound at SS.
 CTS_BUFFERS = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
@@ -86,7 +92,50 @@ CTS_MAX_SKEW = 30
 # wire to a moved SRAM gate. Without it one 125 um wire inside a gated branch read 52.9 ps of slew
 # at TT.
 CTS_BUFFER_DISTANCE = 60
-SRAM_CLOCK_LEAD = 50
+
+# The planned tree
+# Trunk from the pin to a root at the registers' centroid, repeated every CLOCK_TRUNK_PITCH um, and every
+# level above the leaves on M6 and M7 at twice the width and spacing
+CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
+CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
+CLOCK_TRUNK_PITCH = 80
+# Repeaters that feed a gate from a tap beyond CLOCK_BRANCH_SPAN
+CLOCK_FEED_PITCH = 60
+CLOCK_TRUNK_LAYERS = M6-M7
+CLOCK_TRUNK_WIDTH = *2
+CLOCK_TRUNK_SPACING = *2
+# Branch level over the clock's own loads (gates, synchronizers), at most CLOCK_ROOT_FANOUT on the root
+CLOCK_TOP_SIZE = 8
+CLOCK_TOP_SPAN = 100
+CLOCK_ROOT_FANOUT = 2
+# Subtrees below the clock pin's own loads: the tree builder's (builder), or levels built here (levels)
+CLOCK_SUBTREES = builder
+CLOCK_BUILDER_BUFFERS = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+CLOCK_BUILDER_SKEW = 30
+CLOCK_BUILDER_DISTANCE = 60
+# Under a gate: one buffer beside it, branch levels of up to CLOCK_BRANCH_SIZE within CLOCK_BRANCH_SPAN um,
+# and leaves of up to CLOCK_LEAF_SIZE registers within CLOCK_LEAF_SPAN um (half perimeter). No leaf
+# buffer under BUFx12f, since a BUFx4 on a long leaf read 55 ps at SS.
+CLOCK_GATE_BUFFER = BUFx24_ASAP7_75t_SL
+# A gate with at most CLOCK_GATE_LEAVES leaves drives them itself, sized up to CLOCK_GATE_CELL
+CLOCK_GATE_LEAVES = 2
+CLOCK_GATE_CELL = ICGx5_ASAP7_75t_L
+CLOCK_BRANCH_BUFFER = BUFx16f_ASAP7_75t_SL
+CLOCK_BRANCH_SIZE = 8
+CLOCK_BRANCH_SPAN = 100
+CLOCK_LEAF_BUFFER = BUFx12f_ASAP7_75t_SL
+CLOCK_LEAF_SIZE = 32
+CLOCK_LEAF_SPAN = 50
+# Leaves that land more than CLOCK_TRIM_TOLERANCE ps off the register mean take the nearest of these sizes
+CLOCK_LEAF_SIZES = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+CLOCK_TRIM_TOLERANCE = 6
+# Slew at SS that a tap may reach when a load is hung on it, and a trimmed leaf, under the 50 ps bound
+# with room for routing
+CLOCK_SLEW_TARGET = 40
+# Pads where no tap lands a gate's registers at the common target; about 14 ps each at SS
+CLOCK_PAD_BUFFER = BUFx4f_ASAP7_75t_SL
+CLOCK_PAD_STEP = 16
+CLOCK_PAD_LIMIT = 60
 
 # Repairs after the tree, slow corner for setup and fast for hold. With the chains stitched along the
 # tree, the routed layout reads hold within 1 ps of the repairs' aim, and the routed hold repair below
