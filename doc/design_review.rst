@@ -5,7 +5,8 @@ The architecture was reviewed against the requirements before design work
 began, by reviewers who had no part in the plan and worked concrete cases
 through it. A second reading of the plan and the requirements added cases
 R2-1 to R2-5, the review of the release 1.2 plan added DR-14 to DR-16, and
-that of the 1474.56 MHz grade (release 1.3) DR-17 to DR-19. Each row gives the failing case, its severity, the fix in the
+that of the 1474.56 MHz grade (release 1.3) DR-17 to DR-19, and that of the planned clock
+tree (release 1.4) DR-20 to DR-23. Each row gives the failing case, its severity, the fix in the
 design, and the test or run that covers it. Run names refer to the top-level
 testbench (``tb/serpens_csi_tb.sv``, selected by ``+test=NAME``) unless they
 name another check.
@@ -182,6 +183,49 @@ name another check.
        tree were worked on the netlist with the DR-17 change alone
      - iteration-latency check (at most 22 cycles) with the locked bench;
        sign-off timing at SS. Sign-off run rec13: 21 cycles, setup +15.9 ps
+   * - DR-20
+     - a distribution balanced at the gates leaves subtrees of different
+       depth (71 to 6,007 registers, three gate depths) up to about 80 ps
+       apart at the registers
+     - high
+     - the planned tree balances at the registers: each gate is timed on
+       its nearest early tap, the latest landing of its registers sets the
+       common target, and each gate hangs on the tap that lands its
+       registers there, with pads where no tap fits, then a retune and a
+       leaf trim (``flow/cts_planned.tcl``)
+     - register arrival per gate depth at the tree stage and on the final
+       layout (``make clock-tree``, ``make check-clocks``). Attempt 3
+       (flow-19): gate depths 0, 1 and 2 land at 347.6, 350.0 and 355.8 ps
+       at the tree stage; skew 32.9 ps routed. Not the flow's tree yet
+       (``runs/clock-02.rst``)
+   * - DR-21
+     - in shift mode ``rst_n`` reaches nearly every register, so every
+       register is a port register and must stay within 30 ps of the mean
+     - medium
+     - the clock check holds every ``clk`` register, min and max, to
+       ``PORT_OFFSET_LIMIT`` (30 ps) of the mean at every corner and mode
+     - ``make check-clocks``. Release 1.3's tree: 15.7 ps at SS; attempt
+       1 of the planned tree failed it (40.6 ps), attempt 3 passed (17.5 ps)
+   * - DR-22
+     - the 4.8 mW clock-power target asks for more than the whole tree
+       above the leaves can give
+     - medium
+     - the target is set from the measured split: 1.3's 5.965 mW less half
+       of the 2.357 mW in its buffers above the leaves, 4.79 mW (run
+       clock-01), read from the sign-off run's power report by an own check
+     - ``make check-clock-power`` after a whole sign-off run; it fails on
+       1.3's run (5.965 mW) and stands in ``signoff/pending`` until a
+       planned tree is signed off
+   * - DR-23
+     - leaf buffers sized by load bring back ``BUFx4`` on long leaves, 55 ps
+       of slew at SS
+     - low
+     - leaves stay ``BUFx8`` or larger (the builder's list and the trim's
+       ``CLOCK_LEAF_SIZES``), and a tap or a trimmed leaf is accepted only
+       if every pin of its net keeps 40 ps at SS on the estimate
+     - ``make check-clocks`` on each routed attempt; attempt 3 read 56.6 ps
+       at the far pin of the root's net, not at a leaf, so the margin for
+       routing on the upper nets is the open point
    * - R2-1
      - carrier A's last word is taken with ``ENABLE`` high and carrier B's
        first word waiting; the core restarts with A's configuration

@@ -411,6 +411,67 @@ to judge a change of the tree before detailed routing. Their estimate of the
 upper tree reads higher than the extraction: on the 1.2 netlist the worst pin
 read 49.7 ps at SS on the global routes and 40.4 ps on the final layout.
 
+Planned tree
+~~~~~~~~~~~~
+
+Release 1.4 asks for a shallower ``clk`` tree: a mean register arrival of at
+most 300 ps at SS, every register within 30 ps of the mean at every corner and
+mode, ``apb_clk`` at most 70 ps, and a clock group at most 4.79 mW at TT. Run
+clock-01 measured the builder's tree against them: its 87 buffers above the
+gates (41 of them balance-only) bring the clock to the covariance gate at
+167 ps, and each unit's subtree adds 75 to 219 ps below its gate.
+
+``flow/cts_planned.tcl`` (``make final CLOCK_TREE=planned``) builds the tree
+from the pin down, with every setting in the "planned tree" part of
+``flow/config.mk``:
+
+* a trunk of ``BUFx24`` every ``CLOCK_TRUNK_PITCH`` (80 um) from the
+  west-edge pin up its edge and east to a root ``BUFx24`` at the centroid of
+  the ``clk`` registers, and a spine repeater on to the east, all on M6 and
+  M7 (``CLOCK_TRUNK_LAYERS``);
+* each gate placed at the centroid of its loads;
+* below the gates, the tree builder's subtrees (``CLOCK_SUBTREES =
+  builder``), since the builder balances the nested group gates at their
+  registers, or levels built by the script (``levels``);
+* above the gates, a branch level of ``BUFx16f`` over the 25 gates and 6
+  synchronizers. Each gate is timed once on its nearest trunk, root or spine
+  net; the latest of these landings sets the common register target, and
+  every gate then hangs on the latest tap that lands its registers no later
+  than the target, with ``BUFx4f`` pads of about 14 ps for the rest. The SRAM
+  gates aim 50 ps ahead (``SRAM_CLOCK_LEAD``), each SRAM pin behind a leaf
+  buffer, since its 25 fF pin is too heavy for the gate cell;
+* a retune after legalization (a pad less or more where a gate landed more
+  than 10 ps off), and a leaf trim that resizes each leaf within ``BUFx8`` to
+  ``BUFx24`` to land its registers nearest the mean, keeping 40 ps of slew at
+  every pin of the tap's net;
+* ``apb_clk``: a root at the centroid of its 97 registers and four leaves.
+
+A tap is accepted only if every pin of its net keeps ``CLOCK_SLEW_TARGET``
+(40 ps) at SS on the estimate. Routing adds 10 to 15 ps to the far pins of the
+upper nets, so that margin is needed: the non-default rule of twice the width
+on M6 and M7 is written as taper by the router, at the default width, and
+does not lower the resistance.
+
+.. figure:: images/clock_tree.png
+   :width: 100%
+
+   ``clk`` tree of attempt 3 (flow-19) over the floorplan: trunk, root and
+   spine in red, the branch level to the gates in orange, pads in violet,
+   gates in blue, and the builder's subtrees below the gates in grey.
+   Written by ``scripts/tree_picture.py`` from ``make clock-tree``.
+
+Three attempts missed the 300 ps (``runs/clock-02.rst``). Built by level
+under each gate with 150 um spans, the tree read 304 ps at the tree stage and
+322.7 ps routed, but the far pins of its long upper nets read 172 ps of slew
+and the skew 70 ps. With 100 um spans and feed repeaters the nested gates of
+the covariance engine and the quantizer, 100 to 135 um from their unit gate,
+took the target to 332 ps at the tree stage. With the builder's subtrees under
+the planned top the routed tree balances (skew 32.9 ps, ``apb_clk`` 68.6 ps),
+but its mean is 359.9 ps, since the builder's subtrees under the quantizer and
+covariance gates are 200 and 210 ps deep, and the root's net reads 56.6 ps at
+its far pin. So the flow keeps the builder's tree (``CLOCK_TREE = builder``)
+for now, and the 300 ps, 70 ps and 4.79 mW stand in ``signoff/pending``.
+
 Scan chains
 -----------
 

@@ -428,7 +428,8 @@ if {$::env(CLOCK_SUBTREES) eq "levels"} {
   update
 } else {
   clock_tree_synthesis -root_buf $::env(CLOCK_GATE_BUFFER) -buf_list $::env(CLOCK_BUILDER_BUFFERS) \
-    -max_skew $::env(CLOCK_BUILDER_SKEW) -distance_between_buffers $::env(CLOCK_BUILDER_DISTANCE)
+    -max_skew $::env(CLOCK_BUILDER_SKEW) -distance_between_buffers $::env(CLOCK_BUILDER_DISTANCE) \
+    {*}$::env(CLOCK_BUILDER_OPTIONS)
   foreach port {clk apb_clk} {
     set port_net [[$block findBTerm $port] getNet]
     set top_loads {}

@@ -1,0 +1,107 @@
+Planned clock tree: three attempts at 300 ps
+============================================
+
+The plan of run clock-01 was built as ``flow/cts_planned.tcl`` and tried in
+three forms. Each was judged at the tree stage on the placement estimate, and
+the two that looked sound there were routed to the final layout (``make
+final CLOCK_TREE=planned``). All figures are the flow's own: placement
+estimate at the tree stage, extraction of the routed layout, and ``make
+check-clocks`` on the final layout. None of the three is the flow's tree: main
+keeps the tree builder's tree of release 1.3 (``CLOCK_TREE = builder``), and the
+misses stand in ``signoff/pending``.
+
+.. code-block:: text
+
+   clk at SS, ps                    tree stage              final layout
+                              mean  spread  slew    mean  min..max      skew  slew   setup  hold FF
+   1.3, tree builder (flow-17) 401.9   24.6  38.6   387.0  371.3..402.4  31.1  41.2   +15.9  +11.4
+   1 levels, 150 um (flow-18)  304.0   54.6  ~45    322.7  293.4..363.6  70.2 175.7   -59.6  -19.2
+   2 levels, 100 um and feeds  345.4   90.1  69.7   not routed
+   3 builder below, planned
+     above (flow-19)           353.3   34.7  45.6   359.9  342.4..375.3  32.9  56.6    +8.5   +1.0
+
+   apb_clk at SS: 1.3 101.9, attempts 1 and 3 68.1 and 68.6 (two levels: a root and four leaves)
+
+Slew is the worst pin of the tree, setup the worst ``clk`` endpoint in
+``func`` at SS, hold at FF, each after the routed hold repair.
+
+Attempt 1: levels built under each gate
+---------------------------------------
+
+Every gate stands at the centroid of its loads, drives one ``BUFx24`` beside
+it, and the registers below take leaves of 32 within 50 um and branch levels
+of 8 within 150 um; group gates hang on their unit's taps, with stages in
+front of the unit's own registers where a group is deeper. At the tree stage
+this was the shallowest tree, 304.0 ps, 98 ps under the builder's. Routed, the
+long upper nets told another story:
+
+.. code-block:: text
+
+   clkbuf_root_876  BUFx24  5 loads, 481.8 um of M6 and M7   slew at the far pin 172.1 ps (TT)
+   FAIL func typical clk: clock-path slew 172.1 ps over 50.0 ps at clkbuf_branch_899/A on net clknet_root_876
+   FAIL func typical clk: latest flop from the mean 40.6 ps over 30.0 ps
+
+The estimate had read 45 ps at the root's output pin, but a 150 um branch of
+M7 at the default width (12.5 ohm/um) gives its far pin about 75 ps of Elmore
+delay. The wide rule did not help: the router wrote all 15,137 um of the
+rule's wire as taper, at the default width. The far ends of the unit trees
+arrived late and unevenly, the ingress word register and the packer's output
+register early, and ``est_valid`` missed by 59.6 ps. Cause: a span of 150 um
+per net is too long for any buffer at SS.
+
+Attempt 2: levels with 100 um reach and feeds
+---------------------------------------------
+
+The same levels with spans of 100 um, a tap slew check over every pin of the
+net, and repeaters every 60 um where a gate could reach no early tap. The
+shorter spans add a level to the large units, and the group gates of the
+quantizer and the covariance engine, which lie 100 to 135 um from their unit
+gate, needed feeds. At the tree stage the target rose to 332 ps, three gates
+found no tap that kept the slew, and the register spread grew to 90 ps. It was
+not routed. Cause: the nested gates of the two largest units lie far from the
+unit gate, and each level of feed or padding adds 25 to 35 ps.
+
+Attempt 3: the builder below the unit gates, the plan above
+-----------------------------------------------------------
+
+The tree builder builds the whole clock, which balances the nested gates at
+the registers, and the 85 buffers above the 25 gates and 6 synchronizers are
+taken off. A trunk of 3 ``BUFx24`` every 80 um brings ``clk`` to a root at the
+registers' centroid (148.5, 107.8), a spine repeater runs 80 um east of it,
+the deepest gates hang on the trunk, the root and the spine, the others on a
+branch level with ``BUFx4f`` pads, and the leaves are sized to land at the
+mean. The earliest landing of each unit's registers set the target:
+
+.. code-block:: text
+
+   earliest landing of u_gate_quant.u_icg     347.2 ps   (sets the target)
+   earliest landing of u_gate_cov.u_icg       320.6 ps
+   earliest landing of u_gate_ingress.u_icg   309.0 ps
+   earliest landing of u_gate_lanes.u_icg     267.1 ps
+
+The routed layout keeps the balance (skew 32.9 ps, every register within 17.5
+ps of the mean, SRAM leads 45.6 to 58.3 ps, apb_clk 68.6 ps), but the mean is
+359.9 ps, 27 ps under 1.3's, and three bounds fail:
+
+* the root's net reads 56.6 ps at SS at its far pin (``clkbuf_branch_71/A``);
+* setup +8.5 ps, from ``u_cov.write_select`` into a covariance bank, whose
+  lead of 58 ps is taken from the path (1.3: +15.9 ps);
+* hold +1.0 ps at FF from ``est_data`` into the ingress word register, which
+  the routed hold repair left short for its setup at SS; SLVT 22.7% and 2,041
+  hold cells against 22.1% and 1,429.
+
+Cause: below the gates, the builder's subtrees are as deep as in 1.3
+(quantizer 200 ps, covariance 210 ps from the gate's clock pin), so the top
+can win only the 85 buffers above the gates.
+
+What the attempts show
+----------------------
+
+The 300 ps target needs subtrees under the large unit gates about 50 ps
+shallower than the tree builder's, with every net of them short enough for
+SS. The unit gates of ``u_cov`` and ``u_quant`` each clock registers spread
+over two thirds of the die and several group gates 100 um or more away; from
+one gate cell there is no short way to all of them. A copy of such a gate for
+each region, fed from the trunk, would give each region a local subtree, and
+is the next step (the tree builder's ``-clone_clock_gates`` or copies made as
+for the SRAM gates, with the equivalence flow proving them).

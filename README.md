@@ -17,6 +17,23 @@ coloured by RTL unit, the SRAMs named and the spare-cell clusters in black
 floorplan in `doc/images/floorplan.png`, and the physical design in
 `doc/physical_design.rst`.
 
+**Release 1.4, a planned clock tree: not signed off.** Release 1.4 is to give
+the 1474.56 MHz grade a designed `clk` tree: mean register arrival at most
+300 ps at SS (1.3: 387.0 ps), every register within 30 ps of the mean,
+`apb_clk` at most 70 ps (1.3: 101.9 ps), a clock group at most 4.79 mW and
+the block at most 80.4 mW, with the SLVT share at most 22.1%. Run clock-01
+(`runs/clock-01.rst`) measured 1.3's tree and set the clock-power target.
+The planned tree is in `flow/cts_planned.tcl` (`make final
+CLOCK_TREE=planned`), and three attempts at it missed the 300 ps
+(`runs/clock-02.rst`): the best routed one reads 359.9 ps with 32.9 ps of
+skew and `apb_clk` at 68.6 ps, but 56.6 ps of slew at the far pin of its
+root's net, +8.5 ps of setup and +1.0 ps of hold at FF. The flow therefore
+keeps 1.3's tree, main builds 1.3's layout byte-equal, and the 1.4 targets
+that it misses stand in `signoff/pending`. Release 1.3 stays the signed-off
+release of the 1474.56 MHz grade. The sign-off command's longer run time
+since 1.3 was traced to the machine and its installed tools, not the
+design (clock-01, "Sign-off run time").
+
 **Release 1.3: the 1474.56 MHz grade.** Release 1.3 is commit b9c247b. It
 runs `clk` at 678.168 ps in functional mode with the function, `ID`
 (0x53430101), outline, pins, pin order, macro placement, power grid and
@@ -119,12 +136,15 @@ gave 140,028 cells, which is why 4 lanes were chosen (`runs/synth-07-lanes.rst`)
 sign-off command on `signoff/serpens_csi.toml`, then the project's own
 checks, and prints the verdicts. It passes only on `SIGNOFF PASS` with no
 failed own check. `make release` does the same under the release bars. The
-configuration includes the locked limits and adds the goals of release 1.3:
+configuration includes the locked limits and adds the goals of release 1.4:
 the core clock's period figure at most 0.678168 ns, so that sign-off holds
-the 1474.56 MHz grade, and, as in 1.2, power at most 83.5 mW, cell area at
-most 17,780.9 um2 and hold at least +10 ps at FF in both modes. Items that fail and are accepted for now would stand in
-`signoff/pending` with their figure and cause. The list is empty: nothing is
-pending.
+the 1474.56 MHz grade, power at most 80.4 mW (1.2 and 1.3: 83.5 mW), cell
+area at most 17,780.9 um2 and hold at least +10 ps at FF in both modes.
+Items that fail and are accepted for now stand in `signoff/pending` with
+their figure and cause, and the checks that read the list fail where a
+listed item no longer misses. Four items are pending, all of release 1.4 on
+1.3's tree: the power goal (80.45 mW), the mean `clk` and `apb_clk` arrival
+at SS (387.0 and 101.9 ps) and the clock group (5.965 mW).
 
 The own checks cover what the command does not measure: the scan shift through
 every chain, the four-state reset simulation, the equivalence proof, the
@@ -132,10 +152,12 @@ iteration latency, the CFG copy into the core, the clock gates (every gate
 shut while the core is idle and open in reset, each SRAM clocked exactly in
 its access cycles with its pins still in between), the accumulator-loop trace
 (each lane accumulator a self-loop of one stage, and a copy in 1.2's
-cross-coupled form that must fail) with its path group's slack, the SLVT share, the hold-buffer count, the
+cross-coupled form that must fail) with its path group's slack, the SLVT share of
+the placed design (32%) and of the final layout (22.1%), the hold-buffer count, the
 floorplan (utilization, pin sides and order, chains), the clock tree's
-insertion delay, skew and clock-path slew at every pin, corner and mode, and
-the hand-off views.
+mean arrival (`clk` 300 ps, `apb_clk` 70 ps at SS), skew, every register
+within 30 ps of the mean and clock-path slew at every pin, corner and mode,
+the clock group's power in the sign-off run (4.79 mW), and the hand-off views.
 
 The flow's final timing comes from OpenROAD's extraction and OpenSTA on the
 final DEF, as sign-off's does, and equals sign-off's within 1 ps. The router's
@@ -192,10 +214,14 @@ Known weak points:
   at SS than in 1.0, and the setup margin at SS fell from +36.8 to +16.5 ps.
   The chip must balance its tree again (integration notes, "Release 1.2").
 * Release 1.3 keeps 1.2's clock tree: 387.0 ps of insertion at SS, whose
-  unshared part costs 10 to 35 ps a path in derates. A shallower tree was
-  not tried, since the repairs closed without it; setup at SS keeps +15.9
+  unshared part costs 10 to 35 ps a path in derates; setup at SS keeps +15.9
   ps, the smallest margin of any release. The repairs took SLVT from 12.3%
-  to 22.1% of cells, and leakage at TT from 2.04 to 2.19 mW.
+  to 22.1% of cells, and leakage at TT from 2.04 to 2.19 mW. The planned
+  tree of 1.4 is not yet good enough to replace it: under the quantizer and
+  covariance gates, whose registers and group gates spread over most of the
+  die, no subtree tried was shallower than about 200 ps without long, slow
+  nets (`runs/clock-02.rst`). Copies of those gates by region are the next
+  step.
 * Registers without a reset behind a group gate load during a core reset,
   since every group gate is open in reset. None of these values reaches a
   port before it is written again (bench, reset X-check).
