@@ -113,6 +113,7 @@ CLOCK_SUBTREES = builder
 CLOCK_BUILDER_BUFFERS = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 CLOCK_BUILDER_SKEW = 30
 CLOCK_BUILDER_DISTANCE = 60
+CLOCK_BUILDER_OPTIONS =
 # Under a gate: one buffer beside it, branch levels of up to CLOCK_BRANCH_SIZE within CLOCK_BRANCH_SPAN um,
 # and leaves of up to CLOCK_LEAF_SIZE registers within CLOCK_LEAF_SPAN um (half perimeter). No leaf
 # buffer under BUFx12f, since a BUFx4 on a long leaf read 55 ps at SS.
