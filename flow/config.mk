@@ -108,6 +108,9 @@ CLOCK_TRUNK_SPACING = *2
 CLOCK_TOP_SIZE = 8
 CLOCK_TOP_SPAN = 100
 CLOCK_ROOT_FANOUT = 2
+# Unit gates whose loads span more than CLOCK_REGION_SPAN um (half perimeter) get a copy for each
+# region that fits; 0 keeps every gate whole
+CLOCK_REGION_SPAN = 0
 # Subtrees below the clock pin's own loads: the tree builder's (builder), or levels built here (levels)
 CLOCK_SUBTREES = builder
 CLOCK_BUILDER_BUFFERS = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL

@@ -337,6 +337,51 @@ dict for {gate members} $shared {
   puts "SRAM clocks: [$copy getName] takes [llength $members] SRAMs off [$gate getName]"
 }
 
+# Regional copies of the unit gates whose loads spread over more than CLOCK_REGION_SPAN (half perimeter):
+# the loads are halved by place until each part fits, and each part gets a copy of the gate with the
+# same inputs, so that each subtree stays local. A gate fed by another gate is left whole.
+proc split_gate {gate} {
+  set net [gate_output $gate]
+  set loads [loads_of $net]
+  set points [lmap iterm $loads { list $iterm {*}[position $iterm] }]
+  set parts [split_points $points 1000000 [dbu $::env(CLOCK_REGION_SPAN)]]
+  if {[llength $parts] < 2} {
+    return 0
+  }
+  set index 0
+  foreach part [lrange $parts 1 end] {
+    incr index
+    set copy [odb::dbInst_create $::block [$gate getMaster] "[$gate getName]_region$index"]
+    foreach iterm [$gate getITerms] {
+      set input [$iterm getNet]
+      if {$input eq "NULL" || [$iterm isOutputSignal]} continue
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $input
+    }
+    set output [odb::dbNet_create $::block "[$gate getName]_region${index}_clock"]
+    [$copy findITerm GCLK] connect $output
+    foreach member $part {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $copy setLocation {*}[$gate getLocation]
+    $copy setPlacementStatus PLACED
+  }
+  puts "clock gates: [$gate getName] split into [llength $parts] regions"
+  return [expr {[llength $parts] - 1}]
+}
+if {$::env(CLOCK_REGION_SPAN) > 0} {
+  set copies 0
+  foreach inst [$block getInsts] {
+    if {![is_gate $inst]} continue
+    set driver [driver_of [[$inst findITerm CLK] getNet]]
+    if {$driver ne "NULL" && [is_gate [$driver getInst]]} continue
+    if {[llength [registers_below [gate_output $inst]]] == 0} continue
+    incr copies [split_gate $inst]
+  }
+  puts "clock gates: $copies regional copies"
+}
+
 # Gates by depth: a gate fed by another gate is a group gate
 set gates [lmap inst [$block getInsts] { if {![is_gate $inst]} continue; set inst }]
 set group_gates {}
@@ -633,6 +678,7 @@ proc retune {} {
   set moves 0
   foreach {pin goal} $::top_goals {
     for {set round 0} {$round < 8} {incr round} {
+      if {[$pin getNet] eq "NULL" || [driver_of [$pin getNet]] eq "NULL"} break
       set error [expr {[landing $pin] - $goal}]
       set driver [driver_of [$pin getNet]]
       set inst [$driver getInst]

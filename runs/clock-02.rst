@@ -1,8 +1,8 @@
-Planned clock tree: three attempts at 300 ps
-============================================
+Planned clock tree: four attempts at 300 ps
+===========================================
 
 The plan of run clock-01 was built as ``flow/cts_planned.tcl`` and tried in
-three forms. Each was judged at the tree stage on the placement estimate, and
+four forms. Each was judged at the tree stage on the placement estimate, and
 the two that looked sound there were routed to the final layout (``make
 final CLOCK_TREE=planned``). All figures are the flow's own: placement
 estimate at the tree stage, extraction of the routed layout, and ``make
@@ -19,6 +19,8 @@ misses stand in ``signoff/pending``.
    2 levels, 100 um and feeds  345.4   90.1  69.7   not routed
    3 builder below, planned
      above (flow-19)           353.3   34.7  45.6   359.9  342.4..375.3  32.9  56.6    +8.5   +1.0
+   4 as 3, unit gates copied
+     by region of 120 um       327.6   27.1  67.6   not routed
 
    apb_clk at SS: 1.3 101.9, attempts 1 and 3 68.1 and 68.6 (two levels: a root and four leaves)
 
@@ -94,6 +96,23 @@ Cause: below the gates, the builder's subtrees are as deep as in 1.3
 (quantizer 200 ps, covariance 210 ps from the gate's clock pin), so the top
 can win only the 85 buffers above the gates.
 
+Attempt 4: regional copies of the unit gates
+--------------------------------------------
+
+As attempt 3, with each unit gate whose loads span more than
+``CLOCK_REGION_SPAN`` copied once for each region that fits, all copies on
+the same enable and test inputs, as the SRAM gates are copied since 1.2. With
+regions of 120 um the five large gates became 48 (43 copies): the subtrees
+under them are local, the target fell to 323.0 ps and the registers spread 27.1
+ps at the tree stage. But the top now has about 70 loads, and the root's net
+reached 264.6 um and 67.6 ps at its far pins. With regions of 100 um (65
+copies) the target was 305.3 ps, and 12 gates found no tap that kept the
+slew. Feeding the branch level from the nearest trunk, root or spine net
+instead of the root loaded those nets and took the target to 380 to 387 ps.
+Not routed. Cause: each copy shortens its subtree, but the top must then
+reach three times the gates, and one more level there costs what the copies
+gained.
+
 What the attempts show
 ----------------------
 
@@ -103,5 +122,7 @@ SS. The unit gates of ``u_cov`` and ``u_quant`` each clock registers spread
 over two thirds of the die and several group gates 100 um or more away; from
 one gate cell there is no short way to all of them. A copy of such a gate for
 each region, fed from the trunk, would give each region a local subtree, and
-is the next step (the tree builder's ``-clone_clock_gates`` or copies made as
-for the SRAM gates, with the equivalence flow proving them).
+was attempt 4; the tree builder's own ``-clone_clock_gates`` changed nothing
+at the tree stage (353.3 ps, as attempt 3). What the copies still need is a
+top of two short levels, an H-tree of ``BUFx24`` over the die from the root
+with the copies hung on its last level, sized for the 70 loads.
