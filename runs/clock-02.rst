@@ -102,7 +102,8 @@ Attempt 4: regional copies of the unit gates
 As attempt 3, with each unit gate whose loads span more than
 ``CLOCK_REGION_SPAN`` copied once for each region that fits, all copies on
 the same enable and test inputs, as the SRAM gates are copied since 1.2. With
-regions of 120 um the five large gates became 48 (43 copies): the subtrees
+regions of 120 um nine of the eleven unit gates became 52 (43 copies; 14 for
+the quantizer, 10 for the covariance engine): the subtrees
 under them are local, the target fell to 323.0 ps and the registers spread 27.1
 ps at the tree stage. But the top now has about 70 loads, and the root's net
 reached 264.6 um and 67.6 ps at its far pins. With regions of 100 um (65
