@@ -69,6 +69,19 @@ The kit's extraction rules hold one corner, so the three parasitics files carry
 the same RC. Chip-level flat timing reads the netlist, one of them and the SDC
 of the mode.
 
+Release 1.4 (not released)
+--------------------------
+
+Release 1.4 is to give the 1474.56 MHz grade a shallower ``clk`` tree, so
+that the chip balances its own tree to about 300 ps of block insertion at SS
+instead of 1.3's 387.0 ps (424 ps in the SS timing model), and ``apb_clk`` to
+at most 70 ps instead of 101.9 ps. The planned tree is not the flow's tree
+yet (``runs/clock-02.rst``), so the hand-off views, netlist and layout of
+main are release 1.3's, and a chip should go on balancing to 1.3's models.
+With the best routed attempt the models would change by about -27 ps of
+``clk`` insertion and -33 ps of ``apb_clk`` insertion at SS, with the pins
+and their order unchanged; these figures are the flow's own, not sign-off's.
+
 Release 1.3
 -----------
 

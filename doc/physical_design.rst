@@ -460,7 +460,7 @@ does not lower the resistance.
    gates in blue, and the builder's subtrees below the gates in grey.
    Written by ``scripts/tree_picture.py`` from ``make clock-tree``.
 
-Three attempts missed the 300 ps (``runs/clock-02.rst``). Built by level
+Four attempts missed the 300 ps (``runs/clock-02.rst``). Built by level
 under each gate with 150 um spans, the tree read 304 ps at the tree stage and
 322.7 ps routed, but the far pins of its long upper nets read 172 ps of slew
 and the skew 70 ps. With 100 um spans and feed repeaters the nested gates of
@@ -469,7 +469,10 @@ took the target to 332 ps at the tree stage. With the builder's subtrees under
 the planned top the routed tree balances (skew 32.9 ps, ``apb_clk`` 68.6 ps),
 but its mean is 359.9 ps, since the builder's subtrees under the quantizer and
 covariance gates are 200 and 210 ps deep, and the root's net reads 56.6 ps at
-its far pin. So the flow keeps the builder's tree (``CLOCK_TREE = builder``)
+its far pin. Copying the large unit gates by region of 120 um
+(``CLOCK_REGION_SPAN``) made their subtrees local and read 327.6 ps at the
+tree stage, but left about 70 gates for the top to reach, and the root's net
+67.6 ps of slew. So the flow keeps the builder's tree (``CLOCK_TREE = builder``)
 for now, and the 300 ps, 70 ps and 4.79 mW stand in ``signoff/pending``.
 
 Scan chains

@@ -24,7 +24,7 @@ the 1474.56 MHz grade a designed `clk` tree: mean register arrival at most
 the block at most 80.4 mW, with the SLVT share at most 22.1%. Run clock-01
 (`runs/clock-01.rst`) measured 1.3's tree and set the clock-power target.
 The planned tree is in `flow/cts_planned.tcl` (`make final
-CLOCK_TREE=planned`), and three attempts at it missed the 300 ps
+CLOCK_TREE=planned`), and four attempts at it missed the 300 ps
 (`runs/clock-02.rst`): the best routed one reads 359.9 ps with 32.9 ps of
 skew and `apb_clk` at 68.6 ps, but 56.6 ps of slew at the far pin of its
 root's net, +8.5 ps of setup and +1.0 ps of hold at FF. The flow therefore
