@@ -55,3 +55,8 @@ signoff-14,2026-12-25,b9c247b,make release,15.9,0,11.0,0,0,16414,104497,"release
 ci-08,2026-12-25,c9d090b,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, beside release run rel5: 20 passed, 0 failed in 46 min 22 s, over the 40-minute bar under that load; route 1,283 s, mutants 675 s, early 556 s, accumulator loops 505 s"
 ci-09,2026-12-25,884a1df,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, alone on the machine: 20 passed, 0 failed in 37 min 55 s; route 1,026 s, mutants 646 s, early 473 s, accumulator loops 434 s at the end of the layout lane"
 ci-10,2026-12-25,40f6411,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, alone on the machine, with the accumulator-loop trace beside the layout lane: 20 passed, 0 failed in 27 min 50 s; route 937 s, mutants 630 s, accumulator loops 467 s, early 451 s"
+clock-01,2026-12-25,d8fd44f,clock tree study,15.9,,11.2,,,,,"make clock-tree on flow-17 (release 1.3) at SS and FF, power split from sign-off run rec13: 12 buffers and 2 gates to the latest clk register (402.4 ps at SS); 327 buffers above 784 leaves draw 2.36 of the 5.97 mW clock group, 0.50 mW in balance-only buffers; clock-power target 4.79 mW; apb_clk four levels, 101.9 ps; early sign-off run 500 s for 1.2 and 514 s for 1.3 on this machine; runs/clock-01.rst"
+flow-18,2026-12-25,bf30469,final,-59.6,-531.5,-19.2,0,,,,"planned tree attempt 1, an uncommitted draft of flow/cts_planned.tcl with levels under each gate and 150 um spans: tree stage 304.0 ps mean clk arrival at SS; final 322.7 ps, skew 70.2, 175.7 ps of slew at the root net's far pin, est_valid into the word register -59.6 ps; SLVT 20.2%, 2,788 hold cells; runs/clock-02.rst"
+flow-19,2026-12-25,26a534e,final,8.5,0,1.0,0,,,,"planned tree attempt 3, the script and settings that 26a534e committed, run just before that commit (builder subtrees under a planned trunk, root and spine), 15 min 3 s: final 359.9 ps mean clk arrival at SS (1.3: 387.0), skew 32.9, apb_clk 68.6 ps, 56.6 ps of slew at the root net's far pin; setup +8.5 ps (SRAM input), hold +1.0 ps at FF (est_data into the word register); SLVT 22.7%, 2,041 hold cells; runs/clock-02.rst"
+tree-04,2026-12-25,c712e03,clock tree,,,,,,,,"planned tree attempts 2 and 4 at the tree stage only: levels with 100 um spans and feeds, target 332.3 ps, spread 90.1, three gates without a slew-keeping tap; unit gates copied by region of 120 um (43 copies), 327.6 ps mean, 27.1 spread, 67.6 ps on the root net; runs/clock-02.rst"
+ci-11,2026-12-25,26a534e,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, beside tree trials and a power sign-off run: 20 passed, 0 failed in 26 min 52 s; route 858 s, mutants 640 s, early 419 s, accumulator loops 428 s"
