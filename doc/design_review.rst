@@ -215,7 +215,9 @@ name another check.
        clock-01), read from the sign-off run's power report by an own check
      - ``make check-clock-power`` after a whole sign-off run; it fails on
        1.3's run (5.965 mW) and stands in ``signoff/pending`` until a
-       planned tree is signed off
+       planned tree is signed off. Attempt 3 of the planned tree drew
+       7.166 mW (run power-planned): its 129 balance-only buffers, the pads
+       on the free-running nets, alone took 1.24 mW
    * - DR-23
      - leaf buffers sized by load bring back ``BUFx4`` on long leaves, 55 ps
        of slew at SS

@@ -96,6 +96,29 @@ Cause: below the gates, the builder's subtrees are as deep as in 1.3
 (quantizer 200 ps, covariance 210 ps from the gate's clock pin), so the top
 can win only the 85 buffers above the gates.
 
+Its power was measured with the sign-off command's power check alone on this
+layout (``signoff run ... --only power -D flow=build/flow19``, run
+power-planned, 20 min 55 s), on the workload at TT, and split by
+``scripts/clock_power_split.py``:
+
+.. code-block:: text
+
+   clock group, mW               1.3 (rec13)   attempt 3 (power-planned)
+   leaf buffers                  3.530 (784)   3.815 (875)
+   upper buffers, fanout         1.329 (223)   1.842 (217)
+   upper buffers, distance       0.523  (38)   0.185  (18)
+   balance-only buffers          0.504  (66)   1.240 (129)
+   gates                         0.067  (69)   0.077  (69)
+   clock group                   5.965         7.166
+   block                        80.45         81.70    (leakage 2.19 and 2.21)
+
+The tree is 1.2 mW dearer, not cheaper. The pads sit on the free-running
+nets above the gates, so each ``BUFx4f`` of a pad chain switches every cycle
+(about 10 uW at 1474.56 MHz), and the leaf trim and the ``BUFx24`` and
+``BUFx16f`` branches raise the internal power of the rest. A tree that meets
+the clock-power target must balance below the gates, where the clock is gated,
+or by the placement of the taps rather than by pads.
+
 Attempt 4: regional copies of the unit gates
 --------------------------------------------
 

@@ -60,3 +60,4 @@ flow-18,2026-12-25,bf30469,final,-59.6,-531.5,-19.2,0,,,,"planned tree attempt 1
 flow-19,2026-12-25,26a534e,final,8.5,0,1.0,0,,,,"planned tree attempt 3, the script and settings that 26a534e committed, run just before that commit (builder subtrees under a planned trunk, root and spine), 15 min 3 s: final 359.9 ps mean clk arrival at SS (1.3: 387.0), skew 32.9, apb_clk 68.6 ps, 56.6 ps of slew at the root net's far pin; setup +8.5 ps (SRAM input), hold +1.0 ps at FF (est_data into the word register); SLVT 22.7%, 2,041 hold cells; runs/clock-02.rst"
 tree-04,2026-12-25,c712e03,clock tree,,,,,,,,"planned tree attempts 2 and 4 at the tree stage only: levels with 100 um spans and feeds, target 332.3 ps, spread 90.1, three gates without a slew-keeping tap; unit gates copied by region of 120 um (43 copies), 327.6 ps mean, 27.1 spread, 67.6 ps on the root net; runs/clock-02.rst"
 ci-11,2026-12-25,26a534e,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, beside tree trials and a power sign-off run: 20 passed, 0 failed in 26 min 52 s; route 858 s, mutants 640 s, early 419 s, accumulator loops 428 s"
+power-planned,2026-12-25,d3dd505,power,,,,,,,,"signoff run --only power on the layout of flow-19 (planned tree attempt 3), 20 min 55 s: 81.70 mW on the workload at TT (1.3: 80.45), clock group 7.166 mW (1.3: 5.965), of which 1.240 mW in 129 balance-only buffers; leakage 2.21 mW; runs/clock-02.rst"

@@ -220,8 +220,10 @@ Known weak points:
   tree of 1.4 is not yet good enough to replace it: under the quantizer and
   covariance gates, whose registers and group gates spread over most of the
   die, no subtree tried was shallower than about 200 ps without long, slow
-  nets (`runs/clock-02.rst`). Copies of those gates by region are the next
-  step.
+  nets (`runs/clock-02.rst`). Balancing with pads above the gates costs
+  power: the best attempt drew 7.17 mW in its clock group against 1.3's
+  5.97 mW, since the pads switch every cycle. Copies of the large gates by
+  region, under a top that reaches them without pads, are the next step.
 * Registers without a reset behind a group gate load during a core reset,
   since every group gate is open in reset. None of these values reaches a
   port before it is written again (bench, reset X-check).
