@@ -96,6 +96,31 @@ Cause: below the gates, the builder's subtrees are as deep as in 1.3
 (quantizer 200 ps, covariance 210 ps from the gate's clock pin), so the top
 can win only the 85 buffers above the gates.
 
+Worst path of each path group at SS on the final layout (flow's extraction),
+and the stage-by-stage path to its latest register:
+
+.. code-block:: text
+
+   group         worst    path
+   clk           +8.5     u_cov.write_select[1] -> gen_cov_bank[1].u_cov_bank.u_macro (SRAM input)
+   accumulator   +33.2    gen_lane[1].u_lane.acc_b[40] -> gen_lane[1].u_lane.acc_b[76]
+   path delay    +191.4   u_apb.cfg_step[2] -> scan_out[6]
+   apb_clk       +4496.6  apb_paddr[9] -> u_apb.prdata[1]
+
+   clk, latest register u_eigen.normalizer.select[25]/CLK: 375.3 ps (SS)
+   stage                    cell                 arrival  cell_ps  wire_ps  slew_ps  wire_um
+   clk (port)               -                        0.0        -     13.2     27.3     74.7
+   clkbuf_trunk_1           BUFx24_ASAP7_75t_SL     40.1     26.9      8.1     18.5     71.3
+   clkbuf_trunk_2           BUFx24_ASAP7_75t_SL     75.4     27.1      9.9     23.9    124.0
+   clkbuf_pad_105 .. _110   6 x BUFx4f_ASAP7_75t_SL 174.7  13.7-19.1   0.1    8.0-10.6       -
+   u_gate_eigen.u_icg       ICGx2_ASAP7_75t_L      196.1     21.2      0.4     22.6      3.2
+   clkbuf_0__020135_        BUFx24_ASAP7_75t_SL    221.9     25.4      5.4     19.7     90.9
+   clkbuf_2_0__f__020135_   BUFx12_ASAP7_75t_SL    254.7     27.3      2.3     22.1     52.6
+   clkbuf_leaf_2__020135_   BUFx8_ASAP7_75t_SL     286.3     29.4      3.3     27.6     50.9
+   clkbuf_leaf_7__020135_   BUFx24_ASAP7_75t_SL    313.7     24.1      0.4     14.5      3.9
+   u_eigen.normalizer.u_gate_select.u_icg ICGx2    341.1     27.0      0.4     35.3      8.5
+   clkbuf_leaf_2__020150_   BUFx8_ASAP7_75t_SL     373.6     32.1      1.7     27.6     26.2
+
 Its power was measured with the sign-off command's power check alone on this
 layout (``signoff run ... --only power -D flow=build/flow19``, run
 power-planned, 20 min 55 s), on the workload at TT, and split by
