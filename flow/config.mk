@@ -136,7 +136,9 @@ CLOCK_TRIM_TOLERANCE = 6
 # Slew at SS that a tap may reach when a load is hung on it, and a trimmed leaf, under the 50 ps bound
 # with room for routing
 CLOCK_SLEW_TARGET = 40
-# Pads where no tap lands a gate's registers at the common target; about 14 ps each at SS
+# Pads where no tap lands a gate's registers at the common target, about 14 ps each at SS: above the gate
+# on the free-running clock (above), or below it, where the clock runs only while the gate is open (below)
+CLOCK_PADS = above
 CLOCK_PAD_BUFFER = BUFx4f_ASAP7_75t_SL
 CLOCK_PAD_STEP = 16
 CLOCK_PAD_LIMIT = 60

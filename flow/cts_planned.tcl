@@ -594,7 +594,6 @@ proc top_tree {port} {
   set early [concat $trunk_nets [list $root] [spine $root $registers_all]]
   set target 0
   foreach pin $gate_pins {
-    if {[sram_gate [$pin getInst]]} continue
     set home [$pin getNet]
     lassign [position $pin] px py
     set nearest ""
@@ -605,14 +604,18 @@ proc top_tree {port} {
         set nearest [list $tap $distance]
       }
     }
+    set on_branch [expr {[arrival $pin] + [depth $pin]}]
     $pin disconnect
     $pin connect [lindex $nearest 0]
     update
     set landing [expr {[arrival $pin] + [depth $pin]}]
     $pin disconnect
     $pin connect $home
+    dict set ::early_home $pin [lindex $nearest 0]
+    dict set ::branch_landing $pin $on_branch
+    if {[sram_gate [$pin getInst]]} continue
     puts [format "earliest landing of %-40s %6.1f ps" [[$pin getInst] getName] $landing]
-    set target [expr {max($target, $landing)}]
+    set target [expr {max($target, $::env(CLOCK_PADS) eq "below" ? min($landing, $on_branch) : $landing)}]
   }
   update
   set ::early_taps $early
@@ -623,7 +626,18 @@ proc top_tree {port} {
   set pads 0
   foreach pin $gate_pins {
     set goal [expr {[sram_gate [$pin getInst]] ? $target - $::lead : $target}]
-    incr pads [hang $pin $root $goal top]
+    if {$::env(CLOCK_PADS) eq "below"} {
+      # The gate stays on its branch where that lands it in time, else goes to its early tap, and the
+      # rest of the way is padded below the gate, where the clock runs only while the gate is open
+      if {[dict get $::branch_landing $pin] > $goal + $::pad_step / 2} {
+        $pin disconnect
+        $pin connect [dict get $::early_home $pin]
+        update
+      }
+      incr pads [pad_below [$pin getInst] $goal]
+    } else {
+      incr pads [hang $pin $root $goal top]
+    }
     lappend ::top_goals $pin $goal
   }
   foreach pin $registers {
@@ -632,6 +646,26 @@ proc top_tree {port} {
   }
   puts [format "top of %s: %d gates, %d registers, target %.1f ps, %d pads" $port [llength $gate_pins] [llength $registers] $target $pads]
   return $trunk_nets
+}
+
+# Pads between a gate and everything it drives, until its registers (or its SRAM) land at GOAL
+proc pad_below {gate goal} {
+  set pin [$gate findITerm CLK]
+  set pads 0
+  while {[arrival $pin] + [depth $pin] < $goal - $::pad_step / 2} {
+    set net [gate_output $gate]
+    set loads [loads_of $net]
+    foreach iterm $loads { $iterm disconnect }
+    lassign [position [$gate findITerm GCLK]] x y
+    set output [tree_buffer $::pad_buffer $net $x $y pad]
+    foreach iterm $loads { $iterm connect $output }
+    update
+    incr pads
+    if {$pads > $::env(CLOCK_PAD_LIMIT)} {
+      error "clock tree: [$gate getName] needs more than $::env(CLOCK_PAD_LIMIT) pads"
+    }
+  }
+  return $pads
 }
 
 # A register straight on the clock has no depth of its own
@@ -674,9 +708,43 @@ proc landing {pin} {
   }
   arrival $pin
 }
+proc retune_below {gate goal} {
+  set pin [$gate findITerm CLK]
+  set moves 0
+  for {set round 0} {$round < 8} {incr round} {
+    set error [expr {[landing $pin] - $goal}]
+    set net [gate_output $gate]
+    set loads [loads_of $net]
+    if {$error > $::pad_step * 0.6 && [llength $loads] == 1 && [string match clkbuf_pad_* [[[lindex $loads 0] getInst] getName]]} {
+      set pad [[lindex $loads 0] getInst]
+      set padded [[$pad findITerm Y] getNet]
+      set below [loads_of $padded]
+      foreach iterm $below { $iterm disconnect }
+      [lindex $loads 0] disconnect
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $padded
+      foreach iterm $below { $iterm connect $net }
+    } elseif {$error > $::pad_step * 0.6 && [$pin getNet] ne [dict get $::early_home $pin]} {
+      $pin disconnect
+      $pin connect [dict get $::early_home $pin]
+    } elseif {$error < -$::pad_step * 0.6} {
+      pad_below $gate $goal
+    } else {
+      break
+    }
+    update
+    incr moves
+  }
+  return $moves
+}
+
 proc retune {} {
   set moves 0
   foreach {pin goal} $::top_goals {
+    if {$::env(CLOCK_PADS) eq "below" && [is_gate [$pin getInst]]} {
+      incr moves [retune_below [$pin getInst] $goal]
+      continue
+    }
     for {set round 0} {$round < 8} {incr round} {
       if {[$pin getNet] eq "NULL" || [driver_of [$pin getNet]] eq "NULL"} break
       set error [expr {[landing $pin] - $goal}]

@@ -162,6 +162,18 @@ Not routed. Cause: each copy shortens its subtree, but the top must then
 reach three times the gates, and one more level there costs what the copies
 gained.
 
+Pads below the gates (tree stage only)
+--------------------------------------
+
+Since the pads of attempt 3 switch every cycle, ``CLOCK_PADS = below`` keeps
+each gate on its branch buffer, or on its early tap where the branch lands it
+late, and pads below the gate instead, where the clock runs only while the
+gate is open. At the tree stage it needed 161 pads, and the pad chains drive
+the builder's first subtree buffer, which may stand up to about 90 um from
+the gate: 119.2 ps of slew, the quantizer's registers 60 ps late after the
+retune, 367.3 ps of mean arrival and 88.1 ps of spread. Not routed; the
+option stays off (``above``).
+
 What the attempts show
 ----------------------
 
