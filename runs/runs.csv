@@ -61,3 +61,4 @@ flow-19,2026-12-25,26a534e,final,8.5,0,1.0,0,,,,"planned tree attempt 3, the scr
 tree-04,2026-12-25,c712e03,clock tree,,,,,,,,"planned tree attempts 2 and 4 at the tree stage only: levels with 100 um spans and feeds, target 332.3 ps, spread 90.1, three gates without a slew-keeping tap; unit gates copied by region of 120 um (43 copies), 327.6 ps mean, 27.1 spread, 67.6 ps on the root net; runs/clock-02.rst"
 ci-11,2026-12-25,26a534e,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, beside tree trials and a power sign-off run: 20 passed, 0 failed in 26 min 52 s; route 858 s, mutants 640 s, early 419 s, accumulator loops 428 s"
 power-planned,2026-12-25,d3dd505,power,,,,,,,,"signoff run --only power on the layout of flow-19 (planned tree attempt 3), 20 min 55 s: 81.70 mW on the workload at TT (1.3: 80.45), clock group 7.166 mW (1.3: 5.965), of which 1.240 mW in 129 balance-only buffers; leakage 2.21 mW; runs/clock-02.rst"
+ci-12,2026-12-25,d3dd505,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, beside tree trials: 20 passed, 0 failed in 29 min 14 s; route 990 s, mutants 639 s, accumulator loops 457 s, early 451 s; clock check OPEN with the four pending rows; final DEF f877e7c9, equal to release 1.3's"

@@ -34,6 +34,17 @@ release of the 1474.56 MHz grade. The sign-off command's longer run time
 since 1.3 was traced to the machine and its installed tools, not the
 design (clock-01, "Sign-off run time").
 
+| 1.4 target | release 1.3 (flow's tree) | best planned attempt (not the flow's) | runs |
+|---|---|---|---|
+| mean `clk` arrival at SS at most 300 ps | 387.0 ps | 359.9 ps (attempt 3); 322.7 ps with 175.7 ps of slew (attempt 1) | flow-17; flow-19, flow-18 |
+| every `clk` register within 30 ps of the mean | 15.7 ps | 17.5 ps (attempt 3) | flow-17; flow-19 |
+| `apb_clk` at SS at most 70 ps | 101.9 ps | 68.6 ps | flow-17; flow-19 |
+| clock-path slew at most 50 ps | 41.2 ps | 56.6 ps, root net's far pin | flow-17; flow-19 |
+| clock group at TT at most 4.79 mW | 5.965 mW | 7.166 mW | rec13; power-planned |
+| power at most 80.4 mW | 80.45 mW | 81.70 mW | rec13; power-planned |
+| setup at SS at least +15.9 ps, hold at FF at least +10 ps | +15.9 ps, +11.0 ps | +8.5 ps, +1.0 ps (flow's extraction) | rec13; flow-19 |
+| SLVT share at most 22.1% | 22.1% (leakage 2.19 mW) | 22.7% (leakage 2.21 mW) | rec13; flow-19, power-planned |
+
 **Release 1.3: the 1474.56 MHz grade.** Release 1.3 is commit b9c247b. It
 runs `clk` at 678.168 ps in functional mode with the function, `ID`
 (0x53430101), outline, pins, pin order, macro placement, power grid and
@@ -124,7 +135,7 @@ file at commit 8c5ca95.
 | hand-off views | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin orders | LEF equal to 1.0's; Liberty with the deeper tree; rebuilt 4 of 4 | LEF equal to 1.2's; Liberty of flow-17, each corner in a session of its own; rebuilt 4 of 4 | rec12; rec13 (`rebuilt`), own checks |
 | bench, mutants | every run passes; 85% of 30 and 70% of 20 | 12 runs pass; 27 of 30 and 16 of 20; every survivor caught by an own check or proved equivalent | 12 runs pass; 27 of 30 and 16 of 20, the same survivors; the proofs run again on the 1.3 RTL | rec12; rec13, `make prove-survivors` (proofs-04) |
 | coverage | 90% of lines and branches | 99.6%, 98.9% | 99.6%, 98.9% | rec12; rec13 |
-| landing checks | `.ci/run` within 40 minutes | 20 passed, 0 failed, 16 min 55 s | 20 passed, 0 failed, 27 min 50 s | CI runs 8c5ca95; 40f6411 (`runs/runs.csv` ci-10) |
+| landing checks | `.ci/run` within 40 minutes | 20 passed, 0 failed, 16 min 55 s | 20 passed, 0 failed, 27 min 50 s; with the 1.4 checks and pending rows 29 min 14 s | CI runs 8c5ca95; 40f6411 (`runs/runs.csv` ci-10); d3dd505 (ci-12) |
 
 At 8 lanes, the same RTL takes 10,673 cycles for a full report (limit
 12,000) and 13 cycles an iteration (limit 14); the first synthesis at 8 lanes
