@@ -458,7 +458,7 @@ does not lower the resistance.
    ``clk`` tree of attempt 3 (flow-19) over the floorplan: trunk, root and
    spine in red, the branch level to the gates in orange, pads in violet,
    gates in blue, and the builder's subtrees below the gates in grey.
-   Written by ``scripts/tree_picture.py`` from ``make clock-tree``.
+   Written by ``make clock-tree tree-picture FLOW_DIR=build/flow19``.
 
 Four attempts missed the 300 ps (``runs/clock-02.rst``). Built by level
 under each gate with 150 um spans, the tree read 304 ps at the tree stage and

@@ -18,6 +18,13 @@ unit-picture:
 	$(PYTHON_EXE) scripts/unit_picture.py --def $(UNIT_PICTURE_DEF) --lef $(SC_LEFS) $(MACRO_LEFS) \
 		--width $(UNIT_PICTURE_WIDTH) --out $(UNIT_PICTURE)
 
+# The clk tree over the floorplan, from the tree report of the final layout: make clock-tree tree-picture
+TREE_PICTURE = doc/images/clock_tree.png
+tree-picture:
+	@test -s $(FLOW_DIR)/tree/final/slow/cells.tsv || { echo "tree-picture: run make clock-tree first"; exit 1; }
+	$(PYTHON_EXE) scripts/tree_picture.py --cells $(FLOW_DIR)/tree/final/slow/cells.tsv --def $(FINAL_DIR)/$(DESIGN).def \
+		--lef $(MACRO_LEFS) --out $(TREE_PICTURE)
+
 pictures: floorplan-figure unit-picture
 
-.PHONY: floorplan-figure unit-picture pictures
+.PHONY: floorplan-figure unit-picture tree-picture pictures
