@@ -187,3 +187,27 @@ was attempt 4; the tree builder's own ``-clone_clock_gates`` changed nothing
 at the tree stage (353.3 ps, as attempt 3). What the copies still need is a
 top of two short levels, an H-tree of ``BUFx24`` over the die from the root
 with the copies hung on its last level, sized for the 70 loads.
+
+The checks of 1.4 on bad inputs
+-------------------------------
+
+Each bound added for 1.4 was seen to fail once on an input that breaks it:
+
+.. code-block:: text
+
+   clock check on flow-17's reports, without pending rows:
+     FAIL func slow clk: mean flop arrival 387.0 ps over 300.0 ps at the flops
+     FAIL func slow apb_clk: mean flop arrival 101.9 ps over 70.0 ps at the flops
+   clock check on attempt 1 (flow-18):
+     FAIL func typical clk: latest flop from the mean 40.6 ps over 30.0 ps at the flop mean
+   clock check on flow-17's reports with a pending row for a bound that is met:
+     FAIL pending row clock-register-offset lists a bound that is met or not checked: remove the row
+   SLVT share of attempt 3's final layout (make check-vt):
+     FAIL: SLVT share 22.7% of 113341 cells, limit 22.1%
+   clock power on sign-off run rec13, and on a missing report:
+     CLOCK POWER FAIL: clock group 5.965 mW over 4.790 mW
+     CLOCK POWER FAIL: missing /nonexist.json
+
+With the four rows of ``signoff/pending``, the clock check on main's layout
+(1.3's) reads ``CLOCK CHECK OPEN: 4 of 50 bounds exceeded, each listed in
+signoff/pending`` (landing checks ci-12).
