@@ -99,6 +99,8 @@ CTS_BUFFER_DISTANCE = 60
 CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
 CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 CLOCK_TRUNK_PITCH = 80
+# Spine from the root: east along the trunk's row (east), or also north and south (cross)
+CLOCK_SPINE = east
 # Repeaters that feed a gate from a tap beyond CLOCK_BRANCH_SPAN
 CLOCK_FEED_PITCH = 60
 CLOCK_TRUNK_LAYERS = M6-M7

@@ -572,7 +572,18 @@ proc spine {root registers} {
     set net [tree_buffer $::env(CLOCK_TRUNK_BUFFER) $net $x $ry spine]
     lappend nets $net
   }
-  puts "spine east of the root: [llength $nets] repeaters"
+  # with CLOCK_SPINE = cross, the spine also runs north and south of the root
+  if {$::env(CLOCK_SPINE) eq "cross"} {
+    set ys [lmap iterm $registers { lindex [position $iterm] 1 }]
+    foreach {limit step} [list [tcl::mathfunc::max {*}$ys] $pitch [tcl::mathfunc::min {*}$ys] [expr {-$pitch}]] {
+      set net $root
+      for {set y [expr {$ry + $step}]} {($step > 0 && $y < $limit) || ($step < 0 && $y > $limit)} {set y [expr {$y + $step}]} {
+        set net [tree_buffer $::env(CLOCK_TRUNK_BUFFER) $net $rx $y spine]
+        lappend nets $net
+      }
+    }
+  }
+  puts "spine of the root: [llength $nets] repeaters"
   return $nets
 }
 

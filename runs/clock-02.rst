@@ -158,9 +158,13 @@ reached 264.6 um and 67.6 ps at its far pins. With regions of 100 um (65
 copies) the target was 305.3 ps, and 12 gates found no tap that kept the
 slew. Feeding the branch level from the nearest trunk, root or spine net
 instead of the root loaded those nets and took the target to 380 to 387 ps.
-Not routed. Cause: each copy shortens its subtree, but the top must then
-reach three times the gates, and one more level there costs what the copies
-gained.
+A spine north and south of the root as well (``CLOCK_SPINE = cross``, two
+more repeaters) gave early taps closer to the copies but loaded them: 316.2 ps
+with copies by 100 um, and 356.3 ps without copies against 347.2 with the
+east spine alone; with the copies the retune then stopped on a pin left
+without a driver. Not routed. Cause: each copy shortens its subtree, but the
+top must then reach three times the gates, and one more level there costs
+what the copies gained.
 
 Pads below the gates (tree stage only)
 --------------------------------------
