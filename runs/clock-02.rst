@@ -214,4 +214,8 @@ Each bound added for 1.4 was seen to fail once on an input that breaks it:
 
 With the four rows of ``signoff/pending``, the clock check on main's layout
 (1.3's) reads ``CLOCK CHECK OPEN: 4 of 50 bounds exceeded, each listed in
-signoff/pending`` (landing checks ci-12).
+signoff/pending`` (landing checks ci-12). ``make signoff`` on main (sign-off
+run open14, 74 min 18 s) gives ``SIGNOFF OPEN serpens_csi (not signed off):
+29 passed; open: goals``, the power goal's 80.448 mW being the one listed
+miss, and 14 own checks passed, the clock and clock-power checks open on their
+rows.
