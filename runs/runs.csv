@@ -63,3 +63,4 @@ ci-11,2026-12-25,26a534e,landing checks,,,,,,,,"dry run of .ci/run on a clean cl
 power-planned,2026-12-25,d3dd505,power,,,,,,,,"signoff run --only power on the layout of flow-19 (planned tree attempt 3), 20 min 55 s: 81.70 mW on the workload at TT (1.3: 80.45), clock group 7.166 mW (1.3: 5.965), of which 1.240 mW in 129 balance-only buffers; leakage 2.21 mW; runs/clock-02.rst"
 ci-12,2026-12-25,d3dd505,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, beside tree trials: 20 passed, 0 failed in 29 min 14 s; route 990 s, mutants 639 s, accumulator loops 457 s, early 451 s; clock check OPEN with the four pending rows; final DEF f877e7c9, equal to release 1.3's"
 open14,2026-12-25,d3dd505,make signoff,15.9,0,11.0,0,0,16414,,"make signoff SIGNOFF_CORES=7 on main (release 1.3's layout, byte-equal) with the 1.4 goals and pending rows, 74 min 18 s: SIGNOFF OPEN, 29 passed, open: goals (power_mw 80.448 over 80.4, listed); own checks 14 passed, the clock check and the clock-power check open on their listed rows (387.0 ps, 101.9 ps, 5.965 mW)"
+ci-13,2026-12-25,a0ab605,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, alone on the machine: 20 passed, 0 failed in 25 min 54 s; route 869 s, mutants 616 s, early 404 s, accumulator loops 399 s"
