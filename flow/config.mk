@@ -92,6 +92,14 @@ CTS_MAX_SKEW = 30
 # wire to a moved SRAM gate. Without it one 125 um wire inside a gated branch read 52.9 ps of slew
 # at TT.
 CTS_BUFFER_DISTANCE = 60
+# apb_clk: planned is a root at its 97 registers' centroid driving leaves of up to APB_LEAF_SIZE
+# (flow/apb_tree.tcl): 57.8 ps mean at SS on the final layout (flow-20). builder is the builder's four
+# levels of releases 1.0 to 1.3, 101.9 ps (flow-17). Four leaves of 25: a BUFx12f drives 25 clock pins
+# within a few um at about 24 ps.
+APB_TREE = planned
+APB_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
+APB_LEAF_BUFFER = BUFx12f_ASAP7_75t_SL
+APB_LEAF_SIZE = 25
 
 # The planned tree
 # Trunk from the pin to a root at the registers' centroid, repeated every CLOCK_TRUNK_PITCH um, and every

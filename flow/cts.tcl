@@ -127,6 +127,14 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# apb_clk: two levels in place of the builder's four (flow/apb_tree.tcl), with APB_TREE = planned
+if {$::env(APB_TREE) eq "planned"} {
+  source flow/apb_tree.tcl
+  estimate_parasitics -placement
+} elseif {$::env(APB_TREE) ne "builder"} {
+  error "APB_TREE is planned or builder, not $::env(APB_TREE)"
+}
+
 foreach inst $srams {
   dict set balanced $inst [arrival $inst clk]
 }
@@ -265,6 +273,11 @@ close $leads
 # The tree's own buffers stay as built through the repairs
 foreach inst [$block getInsts] {
   if {[is_tree_buffer $inst]} {
+    $inst setDoNotTouch 1
+  }
+}
+if {[info exists ::apb_tree_cells]} {
+  foreach inst $::apb_tree_cells {
     $inst setDoNotTouch 1
   }
 }
