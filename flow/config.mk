@@ -166,6 +166,16 @@ HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L H
 # the wires of the cells that the change adds
 ROUTED_HOLD_MARGIN = 11
 
+# Leakage recovery on the routed layout (flow/vt_recover.tcl): SLVT cells with at least
+# RECOVER_SETUP_FLOOR + RECOVER_MIN_SPARE ps of setup slack at SS take their LVT twin, RECOVER_BATCH at a
+# time, the most slack first, and keep it while they keep the floor. No endpoint may fall under the
+# floor by it, nor lose slack where it was under already: the floor is the 15.9 ps of setup that
+# release 1.4 keeps at SS and about 9 ps for the difference between this flow's extraction and
+# sign-off's. One swap adds a few ps to a path at SS, so a cell needs 10 ps over the floor to be tried.
+RECOVER_SETUP_FLOOR = 25
+RECOVER_MIN_SPARE = 10
+RECOVER_BATCH = 200
+
 # Routing and fill
 ROUTER_CPUS = 0-7
 FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
