@@ -92,6 +92,11 @@ CTS_MAX_SKEW = 30
 # wire to a moved SRAM gate. Without it one 125 um wire inside a gated branch read 52.9 ps of slew
 # at TT.
 CTS_BUFFER_DISTANCE = 60
+# Regional copies of the unit gates before the tree builder, by CTS_GATE_REGION_SPAN um of half
+# perimeter (0: none). At the tree stage 90 um gave 369.3 ps of mean clk arrival against 401.9 ps
+# without, and 40, 60 and 120 um gave 387.5, 398.6 and 385.7 ps: the builder's tree above the copies
+# grows by a level for each doubling of its loads (runs/clock-03.rst). Off.
+CTS_GATE_REGION_SPAN = 0
 # apb_clk: planned is a root at its 97 registers' centroid driving leaves of up to APB_LEAF_SIZE
 # (flow/apb_tree.tcl): 57.8 ps mean at SS on the final layout (flow-20). builder is the builder's four
 # levels of releases 1.0 to 1.3, 101.9 ps (flow-17). Four leaves of 25: a BUFx12f drives 25 clock pins

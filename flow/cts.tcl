@@ -122,6 +122,80 @@ dict for {gate members} $shared {
 global_connect
 detailed_placement
 
+# Regional copies of the unit gates (CTS_GATE_REGION_SPAN um of half perimeter, 0 for none): the loads
+# of a unit gate are halved by place until each part fits the span, and each part gets a copy of the
+# gate on the same enable and test inputs, placed at the centroid of its part, so that the subtree
+# under each copy stays local. Gates behind a gate and gates that clock an SRAM stay whole; a group
+# gate goes with the part that holds it. The tree builder then builds the tree to the copies.
+if {$::env(CTS_GATE_REGION_SPAN) > 0} {
+  proc is_gate {inst} { string match ICG* [[$inst getMaster] getName] }
+  proc loads_of {net} { lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm } }
+  proc place_at_loads {inst net} {
+    set xs {}
+    set ys {}
+    foreach iterm [loads_of $net] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $inst setPlacementStatus PLACED
+  }
+  # Recursive halving along the longer side until a part spans at most SPAN (dbu, half perimeter)
+  proc region_parts {points span} {
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] == 1 || $width + $height <= $span} {
+      return [list $points]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    concat [region_parts [lrange $sorted 0 [expr {$half - 1}]] $span] [region_parts [lrange $sorted $half end] $span]
+  }
+  set span [expr {round($::env(CTS_GATE_REGION_SPAN) * $dbu)}]
+  set copies 0
+  foreach gate [$block getInsts] {
+    if {![is_gate $gate]} continue
+    set driver [driver_of [[$gate findITerm CLK] getNet]]
+    if {$driver ne "NULL" && [is_gate [$driver getInst]]} continue
+    set net [[$gate findITerm GCLK] getNet]
+    set loads [loads_of $net]
+    if {[lsearch -exact [lmap iterm $loads { [[$iterm getInst] getMaster] isBlock }] 1] >= 0} continue
+    set points [lmap iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      list $iterm $x $y
+    }]
+    set parts [region_parts $points $span]
+    if {[llength $parts] < 2} continue
+    set index 0
+    foreach part [lrange $parts 1 end] {
+      incr index
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_region$index"]
+      foreach iterm [$gate getITerms] {
+        set input [$iterm getNet]
+        if {$input eq "NULL" || [$iterm isOutputSignal]} continue
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $input
+      }
+      set output [odb::dbNet_create $block "[$gate getName]_region${index}_clock"]
+      [$copy findITerm GCLK] connect $output
+      foreach point $part {
+        [lindex $point 0] disconnect
+        [lindex $point 0] connect $output
+      }
+      place_at_loads $copy $output
+      incr copies
+    }
+    place_at_loads $gate $net
+    puts "gate regions: [$gate getName] in [llength $parts] regions"
+  }
+  puts "gate regions: $copies copies of unit gates"
+  global_connect
+  detailed_placement
+}
+
 # Tree
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) {*}$::env(PNR_CTS_OPTIONS)
 set_propagated_clock [all_clocks]
