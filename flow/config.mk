@@ -126,6 +126,8 @@ CLOCK_ROOT_FANOUT = 2
 # Unit gates whose loads span more than CLOCK_REGION_SPAN um (half perimeter) get a copy for each
 # region that fits; 0 keeps every gate whole
 CLOCK_REGION_SPAN = 0
+# 1: the group gates are copied by region too (run clock-03)
+CLOCK_REGION_GROUPS = 0
 # Subtrees below the clock pin's own loads: the tree builder's (builder), or levels built here (levels)
 CLOCK_SUBTREES = builder
 CLOCK_BUILDER_BUFFERS = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL

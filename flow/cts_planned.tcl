@@ -339,7 +339,8 @@ dict for {gate members} $shared {
 
 # Regional copies of the unit gates whose loads spread over more than CLOCK_REGION_SPAN (half perimeter):
 # the loads are halved by place until each part fits, and each part gets a copy of the gate with the
-# same inputs, so that each subtree stays local. A gate fed by another gate is left whole.
+# same inputs, so that each subtree stays local. A gate fed by another gate is left whole unless
+# CLOCK_REGION_GROUPS is 1.
 proc split_gate {gate} {
   set net [gate_output $gate]
   set loads [loads_of $net]
@@ -372,6 +373,17 @@ proc split_gate {gate} {
 }
 if {$::env(CLOCK_REGION_SPAN) > 0} {
   set copies 0
+  # With CLOCK_REGION_GROUPS = 1 the group gates are copied by region first, each copy on the same
+  # unit gate's net, so that the unit gate's regions then take the group copies that lie in them
+  if {$::env(CLOCK_REGION_GROUPS)} {
+    foreach inst [$block getInsts] {
+      if {![is_gate $inst]} continue
+      set driver [driver_of [[$inst findITerm CLK] getNet]]
+      if {$driver eq "NULL" || ![is_gate [$driver getInst]]} continue
+      if {[llength [registers_below [gate_output $inst]]] == 0} continue
+      incr copies [split_gate $inst]
+    }
+  }
   foreach inst [$block getInsts] {
     if {![is_gate $inst]} continue
     set driver [driver_of [[$inst findITerm CLK] getNet]]
