@@ -6,7 +6,7 @@ began, by reviewers who had no part in the plan and worked concrete cases
 through it. A second reading of the plan and the requirements added cases
 R2-1 to R2-5, the review of the release 1.2 plan added DR-14 to DR-16, and
 that of the 1474.56 MHz grade (release 1.3) DR-17 to DR-19, and that of the planned clock
-tree (release 1.4) DR-20 to DR-23. Each row gives the failing case, its severity, the fix in the
+tree (release 1.4) DR-20 to DR-23; DR-24 came up in the leakage recovery of run flow-20. Each row gives the failing case, its severity, the fix in the
 design, and the test or run that covers it. Run names refer to the top-level
 testbench (``tb/serpens_csi_tb.sv``, selected by ``+test=NAME``) unless they
 name another check.
@@ -228,6 +228,21 @@ name another check.
      - ``make check-clocks`` on each routed attempt; attempt 3 read 56.6 ps
        at the far pin of the root's net, not at a leaf, so the margin for
        routing on the upper nets is the open point
+   * - DR-24
+     - an LVT swap on the routed layout changes the load that a cell's
+       drivers see and the output slew of cells where its path is the
+       slowest input, so endpoints whose worst path holds no swapped cell
+       lose 0.04 to 0.3 ps, some of them under the setup floor already
+     - low
+     - the leakage-recovery stage undoes, after its batches, the swaps on
+       and near the worst path of every endpoint that fell under its bound or
+       under its own slack, widening the search one level of fan-in at a
+       time, and stops the flow if an endpoint is left with no swap to undo
+       (``flow/vt_recover.tcl``)
+     - the stage's log on flow-20 (``runs/flow-20-leakage.rst``): 23, 19, 4
+       and 1 endpoints in four rounds, 2,611 swaps undone, worst setup at SS
+       +14.9 ps before and after; the first form, which searched the path
+       alone, stopped with endpoints and no swap to undo
    * - R2-1
      - carrier A's last word is taken with ``ENABLE`` high and carrier B's
        first word waiting; the core restarts with A's configuration

@@ -75,12 +75,39 @@ Release 1.4 (not released)
 Release 1.4 is to give the 1474.56 MHz grade a shallower ``clk`` tree, so
 that the chip balances its own tree to about 300 ps of block insertion at SS
 instead of 1.3's 387.0 ps (424 ps in the SS timing model), and ``apb_clk`` to
-at most 70 ps instead of 101.9 ps. The planned tree is not the flow's tree
-yet (``runs/clock-02.rst``), so the hand-off views, netlist and layout of
-main are release 1.3's, and a chip should go on balancing to 1.3's models.
-With the best routed attempt the models would change by about -27 ps of
-``clk`` insertion and -33 ps of ``apb_clk`` insertion at SS, with the pins
-and their order unchanged; these figures are the flow's own, not sign-off's.
+at most 70 ps instead of 101.9 ps. It is not signed off: the ``clk`` target
+and the clock-power target are missed (``runs/clock-02.rst``,
+``runs/clock-03.rst``), so 1.3 stays the release to integrate.
+
+Main already carries the parts of 1.4 that are met (layout flow-20,
+``runs/flow-20-leakage.rst``): the ``apb_clk`` tree of two levels and the
+leakage recovery, on 1.3's RTL, pins, pin order, outline and ``clk`` tree. A
+chip that takes main's views in place of 1.3's would see:
+
+.. list-table:: Main (layout flow-20) against release 1.3 (flow's timing models; power from run power20 and rec13)
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - main (flow-20)
+   * - ``clk`` insertion in the timing models, SS / TT / FF
+     - 424.0 / 317.0 / 258.8 ps
+     - 424.6 / 317.2 / 259.8 ps
+   * - ``apb_clk`` insertion, SS / TT / FF
+     - 106.7 / 79.8 / 65.9 ps
+     - 53.3 / 43.0 / 37.8 ps
+   * - power on the workload at TT (estimate)
+     - 80.45 mW (clock 5.97, leakage 2.19)
+     - 80.16 mW (clock 5.94, leakage 2.09)
+   * - pins, pin order, LEF abstract
+     - equal to 1.2's
+     - equal to 1.3's
+
+The chip would re-balance ``apb_clk`` by about -53 ps at SS; ``clk`` moves by
+under 1.1 ps. The netlist, parasitics and GDS differ from 1.3's (the new
+``apb_clk`` buffers and 12,592 cells from SLVT to LVT), so scan patterns would
+come from main's netlist. Insertion figures are read as for release 1.3
+below.
 
 Release 1.3
 -----------

@@ -403,6 +403,40 @@ layout of flow-15, sign-off run whole6 read a clock skew of 22.6 ps and a
 port skew of 11.1 ps, each the worst over corners and modes, and a slew of
 28.8 ps at the registers at TT.
 
+``apb_clk``
+~~~~~~~~~~~
+
+The builder gave ``apb_clk`` four levels for its 97 registers from release 1.2
+on (a root, levels of one and two ``BUFx12``, nine ``BUFx8`` leaves of 8 to 12
+registers), 101.9 ps at SS on the layout of 1.3 (run clock-01). Since run
+flow-20 the flow takes the builder's buffers off again and builds the tree of
+two levels that run clock-01 planned (``flow/apb_tree.tcl``, ``APB_TREE =
+planned``): a ``BUFx16f`` root at the registers' centroid, at (3.4, 108.3) um on
+the west edge, fed from the pin over about 75 um, and four ``BUFx12f`` leaves
+of 24 or 25 registers (``APB_LEAF_SIZE``), each at its registers' centroid.
+
+.. list-table:: ``apb_clk`` register arrival, ps (clock check on the final layouts)
+   :header-rows: 1
+
+   * - layout
+     - SS mean / spread
+     - TT mean
+     - FF mean
+     - worst tree slew at SS
+   * - flow-17 (release 1.3), builder
+     - 101.9 / 1.1
+     - 79.1
+     - 66.5
+     - 17.9
+   * - flow-20, two levels
+     - 57.8 / 2.8
+     - 45.2
+     - 38.6
+     - 27.7
+
+The timing models' ``apb_clk`` insertion falls from 106.7 / 79.8 / 65.9 ps to
+53.3 / 43.0 / 37.8 ps at SS / TT / FF (``doc/integration.rst``).
+
 From release 1.2 on, both mode SDCs give the same bound as a clock-path limit
 (``set_max_transition -clock_path 50``), so the tree builder aims at it and the
 clock check holds every pin of the tree to it at all three corners in both
@@ -473,7 +507,17 @@ its far pin. Copying the large unit gates by region of 120 um
 (``CLOCK_REGION_SPAN``) made their subtrees local and read 327.6 ps at the
 tree stage, but left about 70 gates for the top to reach, and the root's net
 67.6 ps of slew. So the flow keeps the builder's tree (``CLOCK_TREE = builder``)
-for now, and the 300 ps, 70 ps and 4.79 mW stand in ``signoff/pending``.
+for ``clk``, and the 300 ps and the 4.79 mW stand in ``signoff/pending``;
+``apb_clk`` has had its planned tree of two levels since flow-20 (above).
+
+A fifth attempt (``runs/clock-03.rst``) kept the builder for the whole clock
+and copied only the unit gates by region first (``CTS_GATE_REGION_SPAN``,
+off). The copies shorten the mean subtree from 196 to 108 to 129 ps, but the
+builder's top grows a two-way level for each doubling of its loads, so the
+best span, 90 um, read 369.3 ps at the tree stage against 401.9 ps without
+copies. The deepest subtree stays at about 165 ps while a group gate goes
+whole with one region. The record sets out the next step: copies of the
+group gates too, under a top of four-way levels of short nets.
 
 Scan chains
 -----------
@@ -559,6 +603,60 @@ allows at most 32% SLVT.
      - 109,886
      - 8,359
      - share script on the final layout of flow-14
+
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+The repairs take SLVT cells wherever a path needs speed at the moment they
+run, and many of those paths end with slack to spare once the layout is
+routed. Since flow-20, stage 11.2 (``flow/vt_recover.tcl``) gives such cells
+back their LVT twin on the routed layout. The twins have the same outline and
+pins, so no cell or wire moves and the stage needs no routing. It times the
+functional mode at SS and FF on OpenROAD's extraction of the routed wires,
+and:
+
+* ranks every SLVT cell off the clock network by the worst setup slack
+  through it, and tries those with at least ``RECOVER_SETUP_FLOOR`` +
+  ``RECOVER_MIN_SPARE`` (35 ps), ``RECOVER_BATCH`` (200) at a time;
+* after each batch, undoes the swaps of cells that fell under the floor of
+  25 ps, half a round, those with the least slack before first;
+* then, since a swap also changes the load that a cell's drivers see and the
+  output slew of cells where its path is the slowest input, undoes the swaps
+  on and near the worst path of every endpoint that fell under its bound
+  (25 ps of setup at SS, the 11 ps of the routed hold repair at FF, or its own
+  slack where it was under already), widening the search one level of fan-in
+  at a time;
+* times the shift mode once at the end, and stops the flow if its setup falls
+  under the floor, its hold under 0, or a slew or capacitance limit breaks
+  that held before.
+
+The floor of 25 ps keeps release 1.4's 15.9 ps of setup at SS with about 9 ps
+for the difference between this extraction and sign-off's.
+
+.. list-table:: Leakage recovery on flow-20
+   :header-rows: 1
+
+   * - figure
+     - before (stage 11.1)
+     - after (final layout)
+   * - SLVT cells
+     - 26,137 (25.2% of logic cells)
+     - 13,545 (12.0% of 112,601 cells with taps, ``make check-vt``)
+   * - leakage at SS (the stage's own sum)
+     - 4.247 mW
+     - 3.721 mW
+   * - worst setup at SS, ``func``
+     - +14.9 ps
+     - +14.9 ps (the stage's timing); +18.5 ps on the final extraction
+   * - worst hold at FF, ``func`` / ``shift``
+     - +11.2 / +11.2 ps
+     - +11.2 / +11.2 ps
+   * - power on the workload at TT
+     - 80.448 mW (1.3, rec13)
+     - 80.155 mW, leakage 2.094 mW (run power20)
+
+12,592 cells changed flavour; 9,612 tried swaps were undone, 2,611 of them for
+side effects in four rounds. The stage takes about a minute on 8 threads.
 
 Timing closure at 678.168 ps
 ----------------------------
