@@ -160,6 +160,36 @@ delay the eigen gate to the common target:
    clkbuf_leaf_10__020143_    BUFx8_ASAP7_75t_SL      396.1     29.9      3.1     25.1     54.4
    u_eigen.previous[86]/CLK   sink                    399.1        -        -     26.5
 
+Sign-off of main
+----------------
+
+Sign-off run rec14 is ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=7``
+on commit 27f2af9 (this layout, ``build/flow``), 65 min 1 s with the own
+checks. It wrote its 16 figures to ``runs/signoff.csv``. Excerpt of its log
+and its report:
+
+.. code-block:: text
+
+   figures: bench_lanes=4 bench_report_cycles=16099 synth_cells=92757 die_area_um2=61160 core_area_um2=58998
+            cell_area_um2=16390 wire_length_um=9.1646e+05 power_mw=80.155 period_ns=0.67817 setup_slack_ns=0.018485
+            hold_slack_ns=0.010892 timed_endpoints=76028 exceptions=12 excepted_endpoints=176 max_delays_ns=10.678
+            report_cycle_margin=3901
+   SIGNOFF PASS serpens_csi: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   goals   power_mw 80.155 (at most 80.4); cell_area_um2 16390 (at most 17781); period_ns 0.67817 (at most 0.67817)
+           hold_slack_func_FF_ns 0.010892, hold_slack_shift_FF_ns 0.010892 (at least 0.01)
+   slack   setup func SS/TT/FF 0.018485 / 0.11213 / 0.15703 ns; shift SS/TT/FF 4.248 / 4.448 / 4.5569 ns
+           hold func and shift SS/TT/FF 0.032947 / 0.018899 / 0.010892 ns
+   clocks  port_skew func SS clk 0.0088529 ns (at most 0.033908); slew TT 29.028 ps (at most 60)
+   ir      drop VDD 1.0003 %, VSS 0.70643 % (at most 3)
+   own checks: 14 passed, 0 failed
+   clocks| CLOCK CHECK OPEN: 2 of 50 bounds exceeded, each listed in signoff/pending
+   clock-power| CLOCK POWER OPEN: clock group 5.938 mW over 4.790 mW (pending: ...)
+
+The own checks rebuilt the tree stage first, since ``flow/cts.tcl`` had
+gained the ``CTS_GATE_REGION_SPAN`` option (off) after the layout was built;
+the stage wrote the same DEF (sha256 95e294b3) and a database equal to the
+one the later stages were stamped with, so nothing below it was redone.
+
 What stays open
 ---------------
 

@@ -64,3 +64,8 @@ power-planned,2026-12-25,d3dd505,power,,,,,,,,"signoff run --only power on the l
 ci-12,2026-12-25,d3dd505,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, beside tree trials: 20 passed, 0 failed in 29 min 14 s; route 990 s, mutants 639 s, accumulator loops 457 s, early 451 s; clock check OPEN with the four pending rows; final DEF f877e7c9, equal to release 1.3's"
 open14,2026-12-25,d3dd505,make signoff,15.9,0,11.0,0,0,16414,,"make signoff SIGNOFF_CORES=7 on main (release 1.3's layout, byte-equal) with the 1.4 goals and pending rows, 74 min 18 s: SIGNOFF OPEN, 29 passed, open: goals (power_mw 80.448 over 80.4, listed); own checks 14 passed, the clock check and the clock-power check open on their listed rows (387.0 ps, 101.9 ps, 5.965 mW)"
 ci-13,2026-12-25,a0ab605,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, alone on the machine: 20 passed, 0 failed in 25 min 54 s; route 869 s, mutants 616 s, early 404 s, accumulator loops 399 s"
+flow-20,2026-12-25,86da5b2,layout,18.5,0,10.9,,0,,,"make final from flow-17's placement, 12 min 34 s on 8 threads: apb_clk tree of two levels (57.8 ps at SS, 1.3: 101.9) and leakage recovery stage 11.2 (12,592 cells SLVT to LVT, SLVT 12.0% of the final layout, leakage at SS 4.247 to 3.721 mW by the stage's sum); clk 386.6 ps mean, skew 28.6, slew 41.9; setup SS clk +18.5, accumulator +36.3; hold FF +10.9; hold cells 1,350; own checks 13 passed with the clock check open on the listed clk mean (6 min 51 s); final DEF f51babc7; runs/flow-20-leakage.rst"
+power20,2026-12-25,86da5b2,power,,,,,,,,"signoff run --only power -j 4 on flow-20, 17 min 43 s: 80.155 mW on the workload at TT (1.3: 80.448): SRAM 49.343, sequential 12.156, clock 5.938, combinational 12.718, leakage 2.094; runs/flow-20-leakage.rst"
+tree-05,2026-12-25,f9a0a56,clock tree,,,,,,,,"tree stage of flow-20 with CTS_GATE_REGION_SPAN 120/90/60/40 um (43/75/140/225 unit-gate copies): mean clk at SS 385.7/369.3/398.6/387.5 ps against 401.9 without; mean subtree 129/121/114/108 ps against 196, builder's top 10 levels at 90 um; runs/clock-03.rst"
+tree-06,2026-12-25,1c3f396,clock tree,,,,,,,,"tree stage, CLOCK_TREE=planned with 90 um regions: target 326.2 ps (75 copies, 201 pads); with CLOCK_REGION_GROUPS=1 303.3 ps (126 copies, 171 pads); both stopped after 20 gates found no tap within the slew target; runs/clock-03.rst"
+rec14,2026-12-25,27f2af9,make signoff,18.5,0,10.9,0,0,16390,,"make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=7 on main (layout flow-20), 65 min 1 s: SIGNOFF PASS, 29 passed, goals 7 of 7 (power 80.155 mW, cell area 16,390 um2, hold +10.9 ps at FF in func and shift), setup func SS/TT/FF +18.5/+112.1/+157.0 ps, IR 1.00%; figures written to runs/signoff.csv; own checks 14 passed, the clock check and the clock-power check open on their two listed rows; runs/flow-20-leakage.rst"

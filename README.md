@@ -13,37 +13,45 @@ complex MAC lanes. Releases 1.0 to 1.2 are the 1351.68 MHz grade (739.82 ps).
 
 The picture shows the layout of release 1.3 (run flow-17) with its cells
 coloured by RTL unit, the SRAMs named and the spare-cell clusters in black
-(`make unit-picture`). The routed layout is in `doc/images/routed.png`, the
+(`make unit-picture`); main's placement is the same. The routed layout of
+main (run flow-20) is in `doc/images/routed.png`, the
 floorplan in `doc/images/floorplan.png`, and the physical design in
 `doc/physical_design.rst`.
 
-**Release 1.4, a planned clock tree: not signed off.** Release 1.4 is to give
-the 1474.56 MHz grade a designed `clk` tree: mean register arrival at most
-300 ps at SS (1.3: 387.0 ps), every register within 30 ps of the mean,
+**Release 1.4, a planned clock tree: not signed off.** Release 1.4 is to
+give the 1474.56 MHz grade a designed `clk` tree: mean register arrival at
+most 300 ps at SS (1.3: 387.0 ps), every register within 30 ps of the mean,
 `apb_clk` at most 70 ps (1.3: 101.9 ps), a clock group at most 4.79 mW and
-the block at most 80.4 mW, with the SLVT share at most 22.1%. Run clock-01
-(`runs/clock-01.rst`) measured 1.3's tree and set the clock-power target.
-The planned tree is in `flow/cts_planned.tcl` (`make final
-CLOCK_TREE=planned`), and four attempts at it missed the 300 ps
-(`runs/clock-02.rst`): the best routed one reads 359.9 ps with 32.9 ps of
-skew and `apb_clk` at 68.6 ps, but 56.6 ps of slew at the far pin of its
-root's net, +8.5 ps of setup and +1.0 ps of hold at FF. The flow therefore
-keeps 1.3's tree, main builds 1.3's layout byte-equal, and the 1.4 targets
-that it misses stand in `signoff/pending`. Release 1.3 stays the signed-off
-release of the 1474.56 MHz grade. The sign-off command's longer run time
-since 1.3 was traced to the machine and its installed tools, not the
-design (clock-01, "Sign-off run time").
+the block at most 80.4 mW, with the SLVT share at most 22.1%. Main meets all
+of these but two. Layout flow-20 (`runs/flow-20-leakage.rst`) builds
+`apb_clk` as a tree of two levels (57.8 ps at SS) and, in a new stage on the
+routed layout, gives 12,592 SLVT cells with setup slack to spare their LVT
+twin: SLVT 12.0%, 80.155 mW on the workload (run power20). The `clk` tree is
+still the tree builder's, 386.6 ps at SS with a clock group of 5.938 mW.
+Run clock-01 (`runs/clock-01.rst`) measured 1.3's tree and set the
+clock-power target; five attempts at a planned tree missed the 300 ps
+(`runs/clock-02.rst`, `runs/clock-03.rst`): the best routed one read 359.9
+ps with 56.6 ps of slew at the far pin of its root's net, and the best at
+the tree stage, with the unit and group gates copied by region, aimed at
+303.3 ps before 20 of its gates found no tap within the slew target. These
+two targets stand in `signoff/pending`, so 1.4 is not signed off, and
+release 1.3 stays the signed-off release of the 1474.56 MHz grade.
+Sign-off run rec14 (`make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=7` on
+main at commit 27f2af9, layout flow-20, 65 min 1 s) gave `SIGNOFF PASS` with
+29 checks passed and goals 7 of 7 (power 80.155 mW, setup +18.5 ps at SS,
+hold +10.9 ps at FF in both modes), and 14 own checks passing, the clock and
+clock-power checks open on their two listed rows.
 
-| 1.4 target | release 1.3 (flow's tree) | best planned attempt (not the flow's) | runs |
-|---|---|---|---|
-| mean `clk` arrival at SS at most 300 ps | 387.0 ps | 359.9 ps (attempt 3); 322.7 ps with 175.7 ps of slew (attempt 1) | flow-17; flow-19, flow-18 |
-| every `clk` register within 30 ps of the mean | 15.7 ps | 17.5 ps (attempt 3) | flow-17; flow-19 |
-| `apb_clk` at SS at most 70 ps | 101.9 ps | 68.6 ps | flow-17; flow-19 |
-| clock-path slew at most 50 ps | 41.2 ps | 56.6 ps, root net's far pin | flow-17; flow-19 |
-| clock group at TT at most 4.79 mW | 5.965 mW | 7.166 mW | rec13; power-planned |
-| power at most 80.4 mW | 80.45 mW | 81.70 mW | rec13; power-planned |
-| setup at SS at least +15.9 ps, hold at FF at least +10 ps | +15.9 ps, +11.0 ps | +8.5 ps, +1.0 ps (flow's extraction) | rec13; flow-19 |
-| SLVT share at most 22.1% | 22.1% (leakage 2.19 mW) | 22.7% (leakage 2.21 mW) | rec13; flow-19, power-planned |
+| 1.4 target | release 1.3 | main (flow-20) | best planned attempt (not the flow's) | runs |
+|---|---|---|---|---|
+| mean `clk` arrival at SS at most 300 ps | 387.0 ps | 386.6 ps (pending) | 359.9 ps routed (attempt 3); 303.3 ps target at the tree stage (5b) | flow-17; flow-20; flow-19, tree-06 |
+| every `clk` register within 30 ps of the mean | 15.7 ps | 16.0 ps | 17.5 ps (attempt 3) | flow-17; flow-20; flow-19 |
+| `apb_clk` at SS at most 70 ps | 101.9 ps | 57.8 ps | 68.6 ps | flow-17; flow-20; flow-19 |
+| clock-path slew at most 50 ps | 41.2 ps | 41.9 ps | 56.6 ps, root net's far pin | flow-17; flow-20; flow-19 |
+| clock group at TT at most 4.79 mW | 5.965 mW | 5.938 mW (pending) | 7.166 mW | rec13; power20; power-planned |
+| power at most 80.4 mW | 80.45 mW | 80.155 mW | 81.70 mW | rec13; power20; power-planned |
+| setup at SS at least +15.9 ps, hold at FF at least +10 ps | +15.9 ps, +11.0 ps | +18.5 ps, +10.9 ps | +8.5 ps, +1.0 ps (flow's extraction) | rec13; rec14; flow-19 |
+| SLVT share at most 22.1% | 22.1% (leakage 2.19 mW) | 12.0% (leakage 2.09 mW) | 22.7% (leakage 2.21 mW) | rec13; flow-20, power20; flow-19, power-planned |
 
 **Release 1.3: the 1474.56 MHz grade.** Release 1.3 is commit b9c247b. It
 runs `clk` at 678.168 ps in functional mode with the function, `ID`
@@ -153,9 +161,10 @@ the 1474.56 MHz grade, power at most 80.4 mW (1.2 and 1.3: 83.5 mW), cell
 area at most 17,780.9 um2 and hold at least +10 ps at FF in both modes.
 Items that fail and are accepted for now stand in `signoff/pending` with
 their figure and cause, and the checks that read the list fail where a
-listed item no longer misses. Four items are pending, all of release 1.4 on
-1.3's tree: the power goal (80.45 mW), the mean `clk` and `apb_clk` arrival
-at SS (387.0 and 101.9 ps) and the clock group (5.965 mW).
+listed item no longer misses. Two items are pending, both targets of release
+1.4 that the tree builder's `clk` tree misses: the mean `clk` arrival at SS
+(386.6 ps, bound 300) and the clock group (5.938 mW, bound 4.79). Both are
+own checks; none of the sign-off command's items is pending.
 
 The own checks cover what the command does not measure: the scan shift through
 every chain, the four-state reset simulation, the equivalence proof, the
@@ -224,17 +233,25 @@ Known weak points:
   the SRAM gates their repeaters, so `clk` reaches the registers 57 ps later
   at SS than in 1.0, and the setup margin at SS fell from +36.8 to +16.5 ps.
   The chip must balance its tree again (integration notes, "Release 1.2").
-* Release 1.3 keeps 1.2's clock tree: 387.0 ps of insertion at SS, whose
-  unshared part costs 10 to 35 ps a path in derates; setup at SS keeps +15.9
-  ps, the smallest margin of any release. The repairs took SLVT from 12.3%
-  to 22.1% of cells, and leakage at TT from 2.04 to 2.19 mW. The planned
-  tree of 1.4 is not yet good enough to replace it: under the quantizer and
-  covariance gates, whose registers and group gates spread over most of the
-  die, no subtree tried was shallower than about 200 ps without long, slow
-  nets (`runs/clock-02.rst`). Balancing with pads above the gates costs
-  power: the best attempt drew 7.17 mW in its clock group against 1.3's
-  5.97 mW, since the pads switch every cycle. Copies of the large gates by
-  region, under a top that reaches them without pads, are the next step.
+* Release 1.3 and main keep 1.2's clock tree: 387.0 ps of insertion at SS
+  (386.6 on main), whose unshared part costs 10 to 35 ps a path in derates;
+  setup at SS keeps +15.9 ps in 1.3, the smallest margin of any release. The
+  repairs took SLVT from 12.3% to 22.1% of cells in 1.3; main's leakage
+  recovery gives 12,592 of them back their LVT twin (12.0%). The planned tree
+  of 1.4 is not yet good enough to replace the builder's: under the quantizer
+  and covariance gates, whose registers and group gates spread over most of
+  the die, no subtree tried was shallower than about 200 ps without long,
+  slow nets (`runs/clock-02.rst`); copies of the gates by region make the
+  subtrees local, but the builder's top then deepens by a level for each
+  doubling of its loads, and the planned top runs out of taps within the
+  slew target (`runs/clock-03.rst`). Balancing with pads above the gates
+  costs power: the best routed attempt drew 7.17 mW in its clock group
+  against 1.3's 5.97 mW, since the pads switch every cycle. A top of four-way
+  levels of short nets over copies of the unit and group gates is the next
+  step.
+* The leakage recovery times the functional mode with OpenROAD's extraction
+  and keeps a floor of 25 ps of setup at SS; the shift mode is timed once at
+  its end. It changes no wire, so the router is not run again.
 * Registers without a reset behind a group gate load during a core reset,
   since every group gate is open in reset. None of these values reaches a
   port before it is written again (bench, reset X-check).
