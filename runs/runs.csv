@@ -69,3 +69,4 @@ power20,2026-12-25,86da5b2,power,,,,,,,,"signoff run --only power -j 4 on flow-2
 tree-05,2026-12-25,f9a0a56,clock tree,,,,,,,,"tree stage of flow-20 with CTS_GATE_REGION_SPAN 120/90/60/40 um (43/75/140/225 unit-gate copies): mean clk at SS 385.7/369.3/398.6/387.5 ps against 401.9 without; mean subtree 129/121/114/108 ps against 196, builder's top 10 levels at 90 um; runs/clock-03.rst"
 tree-06,2026-12-25,1c3f396,clock tree,,,,,,,,"tree stage, CLOCK_TREE=planned with 90 um regions: target 326.2 ps (75 copies, 201 pads); with CLOCK_REGION_GROUPS=1 303.3 ps (126 copies, 171 pads); both stopped after 20 gates found no tap within the slew target; runs/clock-03.rst"
 rec14,2026-12-25,27f2af9,make signoff,18.5,0,10.9,0,0,16390,,"make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=7 on main (layout flow-20), 65 min 1 s: SIGNOFF PASS, 29 passed, goals 7 of 7 (power 80.155 mW, cell area 16,390 um2, hold +10.9 ps at FF in func and shift), setup func SS/TT/FF +18.5/+112.1/+157.0 ps, IR 1.00%; figures written to runs/signoff.csv; own checks 14 passed, the clock check and the clock-power check open on their two listed rows; runs/flow-20-leakage.rst"
+ci-14,2026-12-25,0442862,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, alone on the machine: 20 passed, 0 failed in 25 min 55 s; route 912 s, mutants 606 s, accumulator loops 388 s, early 377 s; clock check OPEN on the two pending rows; final DEF f51babc7, equal to flow-20's"
