@@ -516,8 +516,12 @@ off). The copies shorten the mean subtree from 196 to 108 to 129 ps, but the
 builder's top grows a two-way level for each doubling of its loads, so the
 best span, 90 um, read 369.3 ps at the tree stage against 401.9 ps without
 copies. The deepest subtree stays at about 165 ps while a group gate goes
-whole with one region. The record sets out the next step: copies of the
-group gates too, under a top of four-way levels of short nets.
+whole with one region, and with the group gates copied too the planned top
+aimed at 303.3 ps before 20 copies found no tap within the slew target. The
+record adds the depths up: about 165 ps to reach the gates and about 165 ps
+below them while the clock passes a unit gate and a group gate in series, so
+the next step is in the RTL: group gates fed from the free-running clock with
+the unit enable ANDed into theirs.
 
 Scan chains
 -----------

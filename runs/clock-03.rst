@@ -103,13 +103,24 @@ above 300 ps before routing, which added 6.6 ps to attempt 3. Not routed.
 Next step
 ---------
 
-The figures bound a tree that could reach 300 ps: regional copies of the
-group gates as well as the unit gates, so that no subtree clocks thousands of
-registers over half the die (deepest subtree near the 108 ps mean of the 40 um
-trial), under a top of four-way levels of short nets from a root fed by the
-trunk, which would reach about 250 gate copies in three levels, some 75 ps
-of trunk and 90 ps of levels. That is about 165 + 110 = 275 ps before
-balancing, with every upper net under about 80 um at the default width, since
-the router writes the wide rule as taper (run clock-02). It was not built in
-this run; the flow keeps the builder's tree with no copies, and the 300 ps
-target stays in ``signoff/pending``.
+The common target is set by the deepest subtree, not the mean one. With the
+unit gates copied, the deepest subtree stays at 165 to 173 ps at every span
+(table above), and copying the group gates as well left the deepest landing
+at 303.3 ps (5b). That depth is made of two gate levels: a unit gate copy
+(about 20 ps), one or two buffer levels to its group gates (28 to 56 ps), the
+group gate (about 20 ps), and two levels to the registers (about 56 ps).
+Above the gates, the trunk brings the clock to the registers' centroid in
+about 75 ps, and three more levels of short nets are needed to spread it
+over the 300 x 200 um core, about 165 ps to the gates in all. That adds up to
+about 330 ps before balancing.
+
+So the tree alone cannot bring the mean to 300 ps while the clock passes two
+gates in series. The report therefore calls for a change of the clock-gate
+structure in the RTL: each group gate would take the free-running clock with
+its enable ANDed with its unit's enable. That removes a gate level and the
+buffer levels between the two gates, leaving about 100 ps below the top.
+That change, and a planned top of short nets over regional copies of every
+gate, is the next step. It was not made in this run: it touches the RTL, the
+gate-idle check and the proofs of the surviving mutants as well as the tree.
+The flow keeps the builder's tree with no copies, and the 300 ps target
+stays in ``signoff/pending``.

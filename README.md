@@ -246,9 +246,12 @@ Known weak points:
   doubling of its loads, and the planned top runs out of taps within the
   slew target (`runs/clock-03.rst`). Balancing with pads above the gates
   costs power: the best routed attempt drew 7.17 mW in its clock group
-  against 1.3's 5.97 mW, since the pads switch every cycle. A top of four-way
-  levels of short nets over copies of the unit and group gates is the next
-  step.
+  against 1.3's 5.97 mW, since the pads switch every cycle. With the clock
+  through a unit gate and a group gate in series, the deepest subtree stays
+  near 165 ps, and with about 165 ps to reach the gates the tree alone comes
+  to about 330 ps. Feeding the group gates from the free-running clock, with
+  the unit enable ANDed into theirs, is the RTL change that the record calls
+  for (`runs/clock-03.rst`, "Next step").
 * The leakage recovery times the functional mode with OpenROAD's extraction
   and keeps a floor of 25 ps of setup at SS; the shift mode is timed once at
   its end. It changes no wire, so the router is not run again.
