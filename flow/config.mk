@@ -97,6 +97,8 @@ CTS_BUFFER_DISTANCE = 60
 # without, and 40, 60 and 120 um gave 387.5, 398.6 and 385.7 ps: the builder's tree above the copies
 # grows by a level for each doubling of its loads (runs/clock-03.rst). Off.
 CTS_GATE_REGION_SPAN = 0
+# Tree-stage study of one gate level (flow/cts.tcl); 0 in the flow
+CTS_STUDY_ONE_GATE_LEVEL = 0
 # apb_clk: planned is a root at its 97 registers' centroid driving leaves of up to APB_LEAF_SIZE
 # (flow/apb_tree.tcl): 57.8 ps mean at SS on the final layout (flow-20). builder is the builder's four
 # levels of releases 1.0 to 1.3, 101.9 ps (flow-17). Four leaves of 25: a BUFx12f drives 25 clock pins

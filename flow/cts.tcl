@@ -122,6 +122,24 @@ dict for {gate members} $shared {
 global_connect
 detailed_placement
 
+# Study of a clock with one gate level (CTS_STUDY_ONE_GATE_LEVEL = 1, tree stage only): every gate
+# behind a gate takes its clock from the clk pin instead, as it would if its unit's enable were ANDed
+# into its own. The layout then no longer matches the RTL, which the equivalence check refuses; the
+# setting serves to measure the tree of such a structure (runs/clock-03.rst), and is 0 in the flow.
+if {$::env(CTS_STUDY_ONE_GATE_LEVEL)} {
+  set clock_net [[$block findBTerm clk] getNet]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set driver [driver_of [[$inst findITerm CLK] getNet]]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $clock_net
+    incr moved
+  }
+  puts "one gate level (study, not the RTL): $moved gates moved onto clk"
+}
+
 # Regional copies of the unit gates (CTS_GATE_REGION_SPAN um of half perimeter, 0 for none): the loads
 # of a unit gate are halved by place until each part fits the span, and each part gets a copy of the
 # gate on the same enable and test inputs, placed at the centroid of its part, so that the subtree
