@@ -100,6 +100,29 @@ a driver. With 97 top loads the root, trunk and spine nets cannot take the
 loads that their early arrival attracts. The target of 303.3 ps also lies
 above 300 ps before routing, which added 6.6 ps to attempt 3. Not routed.
 
+Study: one gate level
+---------------------
+
+To measure what one gate level would give, the tree stage was run with
+``CTS_STUDY_ONE_GATE_LEVEL = 1`` (``flow/cts.tcl``, commit a4b94a3, tree stage only): the 44
+group gates take their clock from the ``clk`` pin instead of their unit gate,
+as they would if the unit's enable were ANDed into theirs. That layout no
+longer matches the RTL, so it only measures the tree; the setting is 0 in the
+flow.
+
+.. code-block:: text
+
+   one gate level, tree stage, SS estimate
+   span     gates on clk   clk mean   min..max       spread  clock at the gates   deepest subtree  mean subtree
+   none     69             369.8      358.0..380.0   22.0    186.9..338.6         191.5            126.4
+   90 um    196            343.2      328.6..354.2   25.6    218.6..316.9          90.0             77.7
+   60 um    338            362.5      340.8..397.5   56.7    236.9..355.2          87.1             67.8
+
+With one gate level and copies by 90 um, the deepest subtree falls to 90 ps,
+as the depths above predicted. The builder's two-way top then takes 219 to
+317 ps to reach the 196 gates. A top that reached them in about 165 ps would
+put the mean near 255 ps.
+
 Next step
 ---------
 
@@ -118,7 +141,8 @@ So the tree alone cannot bring the mean to 300 ps while the clock passes two
 gates in series. The report therefore calls for a change of the clock-gate
 structure in the RTL: each group gate would take the free-running clock with
 its enable ANDed with its unit's enable. That removes a gate level and the
-buffer levels between the two gates, leaving about 100 ps below the top.
+buffer levels between the two gates, leaving about 100 ps below the top
+(90 ps measured in the study above).
 That change, and a planned top of short nets over regional copies of every
 gate, is the next step. It was not made in this run: it touches the RTL, the
 gate-idle check and the proofs of the surviving mutants as well as the tree.
