@@ -71,3 +71,4 @@ tree-06,2026-12-25,1c3f396,clock tree,,,,,,,,"tree stage, CLOCK_TREE=planned wit
 rec14,2026-12-25,27f2af9,make signoff,18.5,0,10.9,0,0,16390,,"make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=7 on main (layout flow-20), 65 min 1 s: SIGNOFF PASS, 29 passed, goals 7 of 7 (power 80.155 mW, cell area 16,390 um2, hold +10.9 ps at FF in func and shift), setup func SS/TT/FF +18.5/+112.1/+157.0 ps, IR 1.00%; figures written to runs/signoff.csv; own checks 14 passed, the clock check and the clock-power check open on their two listed rows; runs/flow-20-leakage.rst"
 ci-14,2026-12-25,0442862,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, alone on the machine: 20 passed, 0 failed in 25 min 55 s; route 912 s, mutants 606 s, accumulator loops 388 s, early 377 s; clock check OPEN on the two pending rows; final DEF f51babc7, equal to flow-20's"
 tree-07,2026-12-25,a4b94a3,clock tree,,,,,,,,"tree stage of flow-20 with CTS_STUDY_ONE_GATE_LEVEL=1 (group gates on the clk pin, not the RTL) and unit-gate copies by 0/90/60 um: mean clk at SS 369.8/343.2/362.5 ps; deepest subtree 191.5/90.0/87.1 ps; the builder's top reaches the gates at 187-339/219-317/237-355 ps; runs/clock-03.rst"
+ci-15,2026-12-26,d33051e,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, alone on the machine: 20 passed, 0 failed in 26 min 40 s; final DEF f51babc7, equal to flow-20's with the tree-stage study options off"
