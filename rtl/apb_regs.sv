@@ -2,9 +2,9 @@
 // Every access completes in its first access-phase cycle: the setup phase is
 // decoded at the edge that ends it, so pready, prdata and pslverr all come
 // from registers, and the write itself lands at the edge that completes the
-// access. Core events arrive as toggles through synchronizers and edge
-// detectors that are never reset, and they are ignored while the domain is in
-// reset and for four cycles after it.
+// access. Core events arrive on a request toggle through a synchronizer and
+// an edge detector that are never reset, and they are acknowledged but ignored
+// while the domain is in reset and for four cycles after it.
 module apb_regs (
   input  logic        clk,
   input  logic        rst,
@@ -31,9 +31,11 @@ module apb_regs (
 
   // from the core, clk domain
   input  logic        busy,
-  input  logic        done_toggle,
-  input  logic        reset_toggle,
-  input  logic        degenerate_toggle
+  input  logic        event_req,
+  input  logic        event_done,
+  input  logic        event_reset,
+  input  logic        event_degenerate,
+  output logic        event_ack
 );
 
   localparam logic [9:0] ADDR_CTRL = 10'h000;
@@ -70,10 +72,12 @@ module apb_regs (
   assign quiet = rst | (quiet_count != 3'd0);
 
   // core status and events
+  // The event bits are held by the core from its request until this
+  // acknowledge returns, so they are read directly when the request is taken.
   logic       busy_seen;
-  logic [2:0] toggle_seen;
-  logic [2:0] toggle_last;
-  logic [2:0] toggle_edge;
+  logic       event_seen;
+  logic       event_take;
+  logic [2:0] event_set;
 
   cdc_sync #(.WIDTH(1)) u_busy_sync (
     .clk (clk),
@@ -81,33 +85,18 @@ module apb_regs (
     .q   (busy_seen)
   );
 
-  cdc_sync #(.WIDTH(3)) u_event_sync (
+  cdc_sync #(.WIDTH(1)) u_event_sync (
     .clk (clk),
-    .d   ({degenerate_toggle, reset_toggle, done_toggle}),
-    .q   (toggle_seen)
+    .d   (event_req),
+    .q   (event_seen)
   );
 
   always_ff @(posedge clk) begin
-    toggle_last <= toggle_seen;
+    event_ack <= event_seen;
   end
 
-  assign toggle_edge = toggle_seen ^ toggle_last;
-
-  // DONE is taken one cycle after its edge. The degenerate toggle flips with
-  // it and can be caught one cycle later, so this keeps DEGENERATE from ever
-  // trailing DONE.
-  logic       done_late;
-  logic [2:0] event_set;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      done_late <= 1'b0;
-    end else begin
-      done_late <= toggle_edge[0] & ~quiet;
-    end
-  end
-
-  assign event_set = {toggle_edge[2], toggle_edge[1], done_late} & {3{~quiet}};
+  assign event_take = (event_seen ^ event_ack) & ~quiet;
+  assign event_set = {event_degenerate, event_reset, event_done} & {3{event_take}};
 
   // access decode
   logic       access_start;

@@ -3,8 +3,8 @@
 // when it is armed and sees ENABLE high, copying CFG as it leaves idle. The
 // phases then follow each other on one-cycle start and done pulses, and every
 // phase keeps the clocks of its units running from its start until a few
-// cycles after its done. Events go to the APB domain as toggles, which are
-// cleared only while both domains are in reset.
+// cycles after its done. Events go to the APB domain over a request and
+// acknowledge channel, which only a reset of both domains clears.
 module csi_ctrl (
   input  logic       clk,
   input  logic       sync_clk,
@@ -21,9 +21,11 @@ module csi_ctrl (
 
   // to the APB domain
   output logic       busy,
-  output logic       done_toggle,
-  output logic       reset_toggle,
-  output logic       degenerate_toggle,
+  output logic       event_req,
+  output logic       event_done,
+  output logic       event_reset,
+  output logic       event_degenerate,
+  input  logic       event_ack,
 
   // report configuration
   output logic [5:0] cfg_ports,
@@ -230,31 +232,56 @@ module csi_ctrl (
     end
   end
 
-  // event toggles
-  // CORE_RESET flips in the first cycle after the reset, when the core can
-  // already see ENABLE. The toggles are cleared only while the APB domain is
-  // seen in reset too, because the APB edge detectors ignore changes then.
+  // event channel
+  // Events collect in pending bits and cross as one request toggle with the
+  // bits held beside it until the APB domain returns the toggle. A new request
+  // waits for that acknowledge, so events land in the order in which they
+  // happened and none is lost to a second change within one APB sample.
+  // A core reset leaves the channel alone, so a report whose last word was
+  // taken at the edge where the reset asserts still counts, and resets that
+  // end while a request is out share the next one.
+  logic event_ack_seen;
   logic reset_pending;
+  logic reset_end;
+  logic pending_done;
+  logic pending_degenerate;
+  logic pending_reset;
+  logic event_send;
+
+  cdc_sync #(.WIDTH(1)) u_event_ack_sync (
+    .clk (sync_clk),
+    .d   (event_ack),
+    .q   (event_ack_seen)
+  );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      reset_pending <= 1'b1;
-      if (apb_reset_seen) begin
-        done_toggle <= 1'b0;
-        reset_toggle <= 1'b0;
-        degenerate_toggle <= 1'b0;
-      end
+    reset_pending <= rst;
+  end
+
+  assign reset_end = reset_pending & ~rst;
+  assign event_send = (event_req == event_ack_seen) & (pending_done | pending_reset);
+
+  // The channel clears only while the APB domain is seen in reset too,
+  // because its edge detector ignores changes then.
+  always_ff @(posedge clk) begin
+    if (rst && apb_reset_seen) begin
+      event_req <= 1'b0;
+      event_done <= 1'b0;
+      event_reset <= 1'b0;
+      event_degenerate <= 1'b0;
+      pending_done <= 1'b0;
+      pending_degenerate <= 1'b0;
+      pending_reset <= 1'b0;
     end else begin
-      reset_pending <= 1'b0;
-      if (reset_pending) begin
-        reset_toggle <= ~reset_toggle;
+      if (event_send) begin
+        event_req <= ~event_req;
+        event_done <= pending_done;
+        event_reset <= pending_reset;
+        event_degenerate <= pending_degenerate;
       end
-      if (report_finish) begin
-        done_toggle <= ~done_toggle;
-        if (degenerate) begin
-          degenerate_toggle <= ~degenerate_toggle;
-        end
-      end
+      pending_done <= (pending_done & ~event_send) | report_finish;
+      pending_degenerate <= (pending_degenerate & ~event_send) | (report_finish & degenerate);
+      pending_reset <= (pending_reset & ~event_send) | reset_end;
     end
   end
 

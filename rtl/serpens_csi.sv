@@ -177,9 +177,11 @@ module serpens_csi
   logic [1:0] reg_rank;
   logic [4:0] reg_iter;
   logic       busy;
-  logic       done_toggle;
-  logic       reset_toggle;
-  logic       degenerate_toggle;
+  logic       event_req;
+  logic       event_done;
+  logic       event_reset;
+  logic       event_degenerate;
+  logic       event_ack;
 
   apb_regs u_apb (
     .clk               (apb_clk),
@@ -201,9 +203,11 @@ module serpens_csi
     .cfg_rank          (reg_rank),
     .cfg_iter          (reg_iter),
     .busy              (busy),
-    .done_toggle       (done_toggle),
-    .reset_toggle      (reset_toggle),
-    .degenerate_toggle (degenerate_toggle)
+    .event_req         (event_req),
+    .event_done        (event_done),
+    .event_reset       (event_reset),
+    .event_degenerate  (event_degenerate),
+    .event_ack         (event_ack)
   );
 
   // sequencer
@@ -240,9 +244,11 @@ module serpens_csi
     .reg_rank          (reg_rank),
     .reg_iter          (reg_iter),
     .busy              (busy),
-    .done_toggle       (done_toggle),
-    .reset_toggle      (reset_toggle),
-    .degenerate_toggle (degenerate_toggle),
+    .event_req         (event_req),
+    .event_done        (event_done),
+    .event_reset       (event_reset),
+    .event_degenerate  (event_degenerate),
+    .event_ack         (event_ack),
     .cfg_ports         (cfg_ports),
     .cfg_step          (cfg_step),
     .cfg_subbands      (cfg_subbands),

@@ -42,19 +42,25 @@ reason = "registers are word-aligned and these write-data bits fall in no regist
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.enable", "u_ctrl.busy", "u_ctrl.done_toggle", "u_ctrl.reset_toggle", "u_ctrl.degenerate_toggle"]
-reason = "ENABLE into the core, BUSY and the three event toggles into the APB domain, each through a two-stage synchronizer"
+from = ["u_apb.enable", "u_ctrl.busy", "u_ctrl.event_req", "u_apb.event_ack"]
+reason = "ENABLE into the core, BUSY and the event request into the APB domain, and the event acknowledge back into the core, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_apb_reset.stage[1]"]
-reason = "the APB domain's internal reset, synchronized into the core so that event toggles clear only when both domains are in reset"
+reason = "the APB domain's internal reset, synchronized into the core so that the event channel clears only when both domains are in reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.cfg_ports", "u_apb.cfg_step", "u_apb.cfg_subbands", "u_apb.cfg_rank", "u_apb.cfg_iter"]
 to = ["u_ctrl.cfg_ports", "u_ctrl.cfg_step", "u_ctrl.cfg_subbands", "u_ctrl.cfg_rank", "u_ctrl.cfg_iter"]
 reason = "CFG is held while ENABLE or BUSY is high and copied only when the core starts a report, on ENABLE seen high through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.event_done", "u_ctrl.event_reset", "u_ctrl.event_degenerate"]
+to = ["u_apb.int_status", "u_apb.reports"]
+reason = "the event bits are held from the core's request until the acknowledge returns, and are taken only on the request's edge seen through its synchronizer"
 
 [[crossing]]
 scheme = "other"
