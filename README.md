@@ -94,8 +94,8 @@ run rel4, `runs/release-03.rst`) gave `SIGNOFF PASS` under the release bars.
 Releases 1.0, 1.1, 1.2 and 1.3 were signed off by release runs rel2, rel3,
 rel4 and rel5 (`runs/release-01.rst`, `runs/release-02.rst`,
 `runs/release-03.rst`, `runs/release-04.rst`).
-The metal-only scripts of 1.1 stay in its commit: a later metal-only change
-of 1.2 would start from them.
+The metal-only scripts and patches of 1.1 are kept in `eco/`, outside the
+build and the landing checks; they run at commit 9b3c2c2 (`eco/README.rst`).
 
 Chip integration takes the LEF abstract and the Liberty models at SS, TT and
 FF from `views/`, the rest of the views (GDS, netlist, SPEF, SDC, pin orders,
@@ -145,7 +145,7 @@ file at commit 8c5ca95.
 | coverage | 90% of lines and branches | 99.6%, 98.9% | 99.6%, 98.9% | rec12; rec13 |
 | landing checks | `.ci/run` within 40 minutes | 20 passed, 0 failed, 16 min 55 s | 20 passed, 0 failed, 27 min 50 s; with the 1.4 checks and pending rows 25 min 54 s; main with flow-20's stages 25 min 55 s and 26 min 40 s | CI runs 8c5ca95; 40f6411 (`runs/runs.csv` ci-10); a0ab605 (ci-13); 0442862 (ci-14), d33051e (ci-15) |
 
-At 8 lanes, the same RTL takes 10,673 cycles for a full report (limit
+At 8 lanes, the same RTL takes 10,749 cycles for a full report (limit
 12,000) and 13 cycles an iteration (limit 14); the first synthesis at 8 lanes
 gave 140,028 cells, which is why 4 lanes were chosen (`runs/synth-07-lanes.rst`).
 
