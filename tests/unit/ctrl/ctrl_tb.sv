@@ -76,9 +76,11 @@ module ctrl_tb;
   logic [1:0]  reg_rank;
   logic [4:0]  reg_iter;
   logic        busy;
-  logic        done_toggle;
-  logic        reset_toggle;
-  logic        degenerate_toggle;
+  logic        event_req;
+  logic        event_done;
+  logic        event_reset;
+  logic        event_degenerate;
+  logic        event_ack;
 
   apb_regs u_apb (
     .clk               (apb_clk),
@@ -100,9 +102,11 @@ module ctrl_tb;
     .cfg_rank          (reg_rank),
     .cfg_iter          (reg_iter),
     .busy              (busy),
-    .done_toggle       (done_toggle),
-    .reset_toggle      (reset_toggle),
-    .degenerate_toggle (degenerate_toggle)
+    .event_req         (event_req),
+    .event_done        (event_done),
+    .event_reset       (event_reset),
+    .event_degenerate  (event_degenerate),
+    .event_ack         (event_ack)
   );
 
   // sequencer on an always-open gate
@@ -155,9 +159,11 @@ module ctrl_tb;
     .reg_rank          (reg_rank),
     .reg_iter          (reg_iter),
     .busy              (busy),
-    .done_toggle       (done_toggle),
-    .reset_toggle      (reset_toggle),
-    .degenerate_toggle (degenerate_toggle),
+    .event_req         (event_req),
+    .event_done        (event_done),
+    .event_reset       (event_reset),
+    .event_degenerate  (event_degenerate),
+    .event_ack         (event_ack),
     .cfg_ports         (cfg_ports),
     .cfg_step          (cfg_step),
     .cfg_subbands      (cfg_subbands),
@@ -375,13 +381,135 @@ module ctrl_tb;
     end
   end
 
-  // STATUS.IRQ model
+  // event channel, core side
+  // A request must carry exactly the events seen since the previous one.
+  // DONE is report_done while BUSY is high, so it counts in the first cycle
+  // of a core reset too. We keep our own copy of the core's APB reset
+  // synchronizer to know the cycles in which the channel must clear. The
+  // acknowledge crosses the same way, so a request may leave two falling
+  // edges after the acknowledge matches and must leave by the third. Checks
+  // start at the first clear, as the channel is unknown until then.
+  localparam int LAND_WINDOW = 4;
+
+  typedef struct {
+    logic [2:0] bits;
+    int         age;
+    bit         met_quiet;
+  } request_t;
+
+  request_t   in_flight [$];
+  logic [1:0] apb_reset_core;
+  int         requests_sent;
+  int         requests_landed;
+  int         requests_dropped;
+  int         dones_seen;
+  int         dones_in_reset;
+
+  always_ff @(posedge clk) begin
+    apb_reset_core <= {apb_reset_core[0], apb_rst_timed};
+  end
+
+  initial begin : channel_model
+    logic       channel_known;
+    logic       request;
+    logic [2:0] bits;
+    logic       request_last;
+    logic [2:0] bits_last;
+    logic [2:0] pending;
+    logic [2:0] events_last;
+    logic       clear_last;
+    logic       reset_last;
+    logic       degenerate;
+    logic       done_now;
+    int         ack_match;
+
+    channel_known = 1'b0;
+    request_last = 1'b0;
+    bits_last = 3'd0;
+    pending = 3'd0;
+    events_last = 3'd0;
+    clear_last = 1'b0;
+    reset_last = 1'b0;
+    degenerate = 1'b0;
+    ack_match = 0;
+    requests_sent = 0;
+    requests_landed = 0;
+    requests_dropped = 0;
+    dones_seen = 0;
+    dones_in_reset = 0;
+
+    forever begin
+      @(negedge clk);
+      request = event_req;
+      bits = {event_degenerate, event_reset, event_done};
+
+      // what the last rising edge did to the channel
+      if (clear_last) begin
+        if (request !== 1'b0 || bits !== 3'd0) begin
+          fail("event channel not cleared with both domains in reset");
+        end
+        channel_known = 1'b1;
+        pending = 3'd0;
+      end else if (channel_known) begin
+        if (request !== request_last) begin
+          if (ack_match < 2) begin
+            fail("event request sent ahead of the acknowledge of the previous one");
+          end
+          if (bits[1:0] == 2'd0) begin
+            fail("event request with neither DONE nor CORE_RESET");
+          end else if (bits !== pending) begin
+            fail($sformatf("event request carries %b, expected %b", bits, pending));
+          end
+          in_flight.push_back('{bits: bits, age: 0, met_quiet: 1'b0});
+          requests_sent++;
+          pending = events_last;
+        end else begin
+          if (bits !== bits_last) begin
+            fail($sformatf("event bits changed from %b to %b with no request", bits_last, bits));
+          end
+          if (ack_match >= 3 && pending[1:0] != 2'd0) begin
+            fail($sformatf("event request %b held back after the acknowledge", pending));
+          end
+          pending |= events_last;
+        end
+      end
+
+      // events of this cycle
+      done_now = busy === 1'b1 && report_done === 1'b1;
+      if (done_now) begin
+        dones_seen++;
+        if (rst === 1'b1) begin
+          dones_in_reset++;
+        end
+      end
+      events_last = {done_now && degenerate, rst === 1'b0 && reset_last === 1'b1, done_now};
+      clear_last = rst === 1'b1 && apb_reset_core[1] === 1'b1;
+
+      if (rst !== 1'b0 || ingest_start === 1'b1) begin
+        degenerate = 1'b0;
+      end else if (vec_valid === 1'b1 && vec_zero === 1'b1 && (vec_layer === 1'b0 || cfg_rank == 2'd2)) begin
+        degenerate = 1'b1;
+      end
+
+      if (event_ack === request) begin
+        ack_match = (ack_match < 100) ? ack_match + 1 : ack_match;
+      end else begin
+        ack_match = 0;
+      end
+      request_last = request;
+      bits_last = bits;
+      reset_last = rst;
+    end
+  end
+
+  // STATUS.IRQ model and event landing
   // INT_STATUS bits are set by core events and cleared by writes of 1,
-  // INT_ENABLE is written from the bus, and irq is their registered OR. An
-  // event takes an uncertain number of apb_clk cycles through the
-  // synchronizers, so its bit is unknown for EVENT_WINDOW cycles after the
-  // toggle changes, and stays unknown when a clearing write, a second change
-  // or the quiet time after an APB reset falls inside that window.
+  // INT_ENABLE is written from the bus, and irq is their registered OR. A
+  // request takes an uncertain number of apb_clk cycles through the
+  // synchronizer, so each of its bits is unknown for EVENT_WINDOW cycles
+  // after the request changes, and stays unknown when a clearing write or the
+  // quiet time after an APB reset falls inside that window. A later request
+  // with the same bit opens a new window, since it lands after the first.
   localparam int EVENT_WINDOW = 6;
   localparam int QUIET_CYCLES = 4;
 
@@ -391,7 +519,7 @@ module ctrl_tb;
   logic       model_enable_known;
   logic       model_irq;
   logic       model_irq_known;
-  logic [2:0] model_toggles;
+  logic       model_request;
   logic [2:0] window_spoiled;
   int         window_left [3];
   int         quiet_left;
@@ -399,7 +527,8 @@ module ctrl_tb;
   int         status_by_sample;
 
   initial begin : irq_model
-    logic [2:0] toggles;
+    logic [2:0] opened;
+    logic [2:0] landing;
     logic [2:0] enabled_set;
     logic [2:0] enabled_open;
     logic [2:0] clear;
@@ -412,7 +541,7 @@ module ctrl_tb;
     model_enable_known = 1'b0;
     model_irq = 1'b0;
     model_irq_known = 1'b0;
-    model_toggles = 3'd0;
+    model_request = 1'b0;
     window_spoiled = 3'd0;
     window_left = '{0, 0, 0};
     quiet_left = 0;
@@ -446,10 +575,11 @@ module ctrl_tb;
         end
       end
 
-      toggles = {degenerate_toggle, reset_toggle, done_toggle};
+      opened = (event_req !== model_request) ? {event_degenerate, event_reset, event_done} : 3'd0;
+      model_request = event_req;
       for (int b = 0; b < 3; b++) begin
-        if (toggles[b] !== model_toggles[b]) begin
-          window_spoiled[b] = window_left[b] > 0;
+        if (opened[b] === 1'b1) begin
+          window_spoiled[b] = 1'b0;
           window_left[b] = EVENT_WINDOW;
           model_status_known[b] = model_status_known[b] & model_status[b];
         end else if (window_left[b] > 0) begin
@@ -471,11 +601,38 @@ module ctrl_tb;
           model_status_known[b] = 1'b1;
         end
       end
-      model_toggles = toggles;
 
       if (apb_rst !== 1'b0) begin
         model_enable = 3'd0;
         model_enable_known = 1'b1;
+      end
+
+      // requests land oldest first and once, or are dropped while quiet
+      landing = u_apb.event_set;
+      if (|landing === 1'b1) begin
+        if (landing[2] === 1'b1 && landing[0] !== 1'b1) begin
+          fail("DEGENERATE landed without its DONE");
+        end
+        if (in_flight.size() == 0) begin
+          fail($sformatf("event %b landed with no request out", landing));
+        end else begin
+          if (landing !== in_flight[0].bits) begin
+            fail($sformatf("event %b landed, oldest request carries %b", landing, in_flight[0].bits));
+          end
+          void'(in_flight.pop_front());
+          requests_landed++;
+        end
+      end
+      foreach (in_flight[i]) begin
+        in_flight[i].age++;
+        in_flight[i].met_quiet |= quiet;
+      end
+      while (in_flight.size() > 0 && in_flight[0].age > LAND_WINDOW) begin
+        if (!in_flight[0].met_quiet) begin
+          fail($sformatf("event request %b never landed", in_flight[0].bits));
+        end
+        void'(in_flight.pop_front());
+        requests_dropped++;
       end
     end
   end
@@ -971,6 +1128,37 @@ module ctrl_tb;
     check_reg(REPORTS, 32'd14);
   endtask
 
+  // the core reset swept across the report_done pulse
+  task automatic test_reset_at_done();
+    int landed_before;
+    int seen_before;
+    $display("core reset asserted as a report ends");
+    power_on(8);
+    for (int offset = 0; offset < 24; offset++) begin
+      landed_before = done_events;
+      seen_before = dones_seen;
+      write_reg(CTRL, 32'd1, 1'b0);
+      @(posedge quant_start);
+      repeat (int'(phase_length) - 3) @(posedge clk);
+      repeat (offset) #181;
+      rst_n = 1'b0;
+      #(8 * 2 * CORE_HALF);
+      rst_n = 1'b1;
+      wait_status(1, 20);
+      apb_idle(10);
+      if (done_events - landed_before != dones_seen - seen_before) begin
+        fail($sformatf("%0d DONE landed for %0d report ends, reset %0d ps into the sweep",
+                       done_events - landed_before, dones_seen - seen_before, offset * 181));
+      end
+      write_reg(CTRL, 32'd0, 1'b0);
+      write_reg(INT_STATUS, 32'd7, 1'b0);
+    end
+    $display("  %0d reports ended in the first cycle of the reset", dones_in_reset);
+    if (dones_in_reset == 0) begin
+      fail("no report ended in the first cycle of a core reset");
+    end
+  endtask
+
   task automatic test_apb_reset();
     $display("APB reset alone");
     power_on(8);
@@ -1072,18 +1260,22 @@ module ctrl_tb;
       power_on(8);
       write_reg(INT_ENABLE, 32'd7, 1'b0);
 
-      // set both toggles, leaving every other core idle with ENABLE high
+      // Leave DONE and DEGENERATE held on a raised request, and every other
+      // core idle with ENABLE high. The request after power-on carries
+      // CORE_RESET, so the second report is the one that raises it again.
       zero_layer1 = 1'b1;
       write_reg(CFG, pack_cfg(6'd8, 3'd1, 5'd3, 2'd2, 5'd4), 1'b0);
-      write_reg(CTRL, 32'd1, 1'b0);
-      wait_status(0, 50);
-      zero_layer1 = 1'b0;
-      if (trial % 2 == 0) begin
-        write_reg(CTRL, 32'd0, 1'b0);
+      for (int report = 0; report < 2; report++) begin
+        write_reg(CTRL, 32'd1, 1'b0);
+        wait_status(0, 50);
+        if (report == 0 || trial % 2 == 0) begin
+          write_reg(CTRL, 32'd0, 1'b0);
+        end
+        write_reg(INT_STATUS, 32'd7, 1'b0);
       end
-      write_reg(INT_STATUS, 32'd7, 1'b0);
-      if (done_toggle !== 1'b1 || degenerate_toggle !== 1'b1) begin
-        fail("toggles not set ahead of the overlap");
+      zero_layer1 = 1'b0;
+      if (event_req !== 1'b1 || event_done !== 1'b1 || event_degenerate !== 1'b1) begin
+        fail("DONE and DEGENERATE not held on a raised request ahead of the overlap");
       end
       count_before = done_events + degenerate_events;
       starts_before = starts;
@@ -1241,6 +1433,7 @@ module ctrl_tb;
     test_degenerate();
     test_collision();
     test_core_reset();
+    test_reset_at_done();
     test_apb_reset();
     test_stale_config();
     test_long_core_reset();
@@ -1250,6 +1443,11 @@ module ctrl_tb;
     $display("%0d reports started, %0d finished", starts, finishes);
     $display("STATUS reads: %0d against the model, %0d against irq in the access cycle",
              status_by_model, status_by_sample);
+    $display("event requests: %0d sent, %0d landed, %0d dropped in an APB reset",
+             requests_sent, requests_landed, requests_dropped);
+    if (requests_landed == 0 || requests_dropped == 0) begin
+      fail("event channel model saw no request land or none dropped");
+    end
     if (failures == 0) begin
       $display("PASS");
     end else begin
