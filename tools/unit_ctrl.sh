@@ -67,4 +67,36 @@ for mutant in irq_zero irq_early; do
   fi
   echo "$mutant: $caught STATUS reads failed"
 done
-echo "passed, and both STATUS.IRQ mutants failed"
+
+# the event channel model must catch a request sent ahead of its acknowledge, a
+# clear on a core reset alone, and a DONE dropped in the first cycle of a core reset
+for mutant in no_wait core_clear reset_done; do
+  case $mutant in
+    no_wait)
+      edit='s/assign event_send = (event_req == event_ack_seen) & /assign event_send = /'
+      message='event request sent ahead of the acknowledge' ;;
+    core_clear)
+      edit='s/if (rst && apb_reset_seen) begin/if (rst) begin/'
+      message='event request carries\|neither DONE nor CORE_RESET' ;;
+    reset_done)
+      edit='s/pending_done <= (pending_done & ~event_send) | report_finish;/pending_done <= (pending_done \& ~event_send) | (report_finish \& ~rst);/'
+      message='DONE landed for' ;;
+  esac
+  sed "$edit" rtl/csi_ctrl.sv > "$out/csi_ctrl_$mutant.sv"
+  if cmp -s rtl/csi_ctrl.sv "$out/csi_ctrl_$mutant.sv"; then
+    echo "$mutant: edit matched nothing in csi_ctrl"
+    exit 1
+  fi
+  sed "s|^rtl/csi_ctrl.sv$|$out/csi_ctrl_$mutant.sv|" "$out/unit.f" > "$out/$mutant.f"
+  if poppy sim -f "$out/$mutant.f" --timescale 1ps/1ps --top ctrl_tb --seed "${SEED:-1}" > "$out/$mutant.log" 2>&1; then
+    echo "$mutant: the bench passed"
+    exit 1
+  fi
+  caught=$(grep -c "$message" "$out/$mutant.log" || true)
+  if grep -q '^PASS$' "$out/$mutant.log" || [ "$caught" -eq 0 ]; then
+    echo "$mutant: not caught by the event channel model"
+    exit 1
+  fi
+  echo "$mutant: $caught channel checks failed"
+done
+echo "passed, and both STATUS.IRQ mutants and all three event channel mutants failed"
