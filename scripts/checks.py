@@ -20,6 +20,7 @@ CHECKS = [
     ("cfg-copy", "make check-cfg-copy", 10),
     ("gate-idle", "make check-gate-idle", 10),
     ("unit-cov", "bash tools/unit_cov.sh", 10),
+    ("unit-ctrl", "bash tools/unit_ctrl.sh", 10),
     ("reset-xcheck", "make check-reset-xcheck", 20),
     ("early", "make signoff-early", 30),
     ("floorplan", "make check-floorplan", 5),
@@ -45,8 +46,8 @@ LANES = [
      "clock-power"],
     ["function-coverage"],
     ["function-mutants"],
-    ["model", "function-bench", "iteration-latency", "cfg-copy", "gate-idle", "unit-cov", "reset-xcheck",
-     "accumulator-loops"],
+    ["model", "function-bench", "iteration-latency", "cfg-copy", "gate-idle", "unit-cov", "unit-ctrl",
+     "reset-xcheck", "accumulator-loops"],
 ]
 
 # checks that read what another lane builds
