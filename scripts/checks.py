@@ -21,6 +21,7 @@ CHECKS = [
     ("gate-idle", "make check-gate-idle", 10),
     ("unit-cov", "bash tools/unit_cov.sh", 10),
     ("unit-ctrl", "bash tools/unit_ctrl.sh", 10),
+    ("unit-events", "bash tools/unit_events.sh", 10),
     ("reset-xcheck", "make check-reset-xcheck", 20),
     ("early", "make signoff-early", 30),
     ("floorplan", "make check-floorplan", 5),
@@ -47,7 +48,7 @@ LANES = [
     ["function-coverage"],
     ["function-mutants"],
     ["model", "function-bench", "iteration-latency", "cfg-copy", "gate-idle", "unit-cov", "unit-ctrl",
-     "reset-xcheck", "accumulator-loops"],
+     "unit-events", "reset-xcheck", "accumulator-loops"],
 ]
 
 # checks that read what another lane builds
