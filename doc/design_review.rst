@@ -6,7 +6,8 @@ began, by reviewers who had no part in the plan and worked concrete cases
 through it. A second reading of the plan and the requirements added cases
 R2-1 to R2-5, the review of the release 1.2 plan added DR-14 to DR-16, and
 that of the 1474.56 MHz grade (release 1.3) DR-17 to DR-19, and that of the planned clock
-tree (release 1.4) DR-20 to DR-23; DR-24 came up in the leakage recovery of run flow-20. Each row gives the failing case, its severity, the fix in the
+tree (release 1.4) DR-20 to DR-23; DR-24 came up in the leakage recovery of run flow-20, and
+DR-25 to DR-28 in the review of the event crossing. Each row gives the failing case, its severity, the fix in the
 design, and the test or run that covers it. Run names refer to the top-level
 testbench (``tb/serpens_csi_tb.sv``, selected by ``+test=NAME``) unless they
 name another check.
@@ -243,6 +244,48 @@ name another check.
        and 1 endpoints in four rounds, 2,611 swaps undone, worst setup at SS
        +14.9 ps before and after; the first form, which searched the path
        alone, stopped with endpoints and no swap to undo
+   * - DR-25
+     - a degenerate report flips the done and degenerate toggles together;
+       the APB side delays ``DONE`` a cycle so that ``DEGENERATE`` never
+       trails it, so a read sees ``DEGENERATE`` alone, and a core reset just
+       after ``rpt_last`` sets ``CORE_RESET`` a cycle ahead of that report's
+       ``DONE``
+     - high
+     - one request and acknowledge channel carries every event: the core
+       holds ``DONE``, ``DEGENERATE`` and ``CORE_RESET`` as data beside a
+       request toggle, the APB domain takes them together on its edge, and
+       events pending before a reset ends travel in the same request or an
+       earlier one
+     - ``event_order`` of the event bench (``tests/unit/events``); the
+       control bench's channel model (``tools/unit_ctrl.sh``)
+   * - DR-26
+     - ``rpt_last`` is taken at the edge where the core's internal reset
+       asserts; the controller sees the report's end inside its reset
+       branch and drops it, so the encoder has a whole report that sets no
+       ``DONE`` and no ``REPORTS`` count
+     - high
+     - the channel is outside the core reset (cleared only with both
+       domains in reset) and takes a report's end in the first reset cycle
+     - ``reset_report_edge`` of the event bench; the control bench's
+       ``reset_done`` mutant
+   * - DR-27
+     - two core resets end within one ``apb_clk`` period; the reset toggle
+       flips twice between two samples and ``CORE_RESET`` is never set
+     - high
+     - a new request waits for the acknowledge of the last, and a reset that
+       ends meanwhile stays pending, so ``CORE_RESET`` is set again after
+       the last reset has ended
+     - ``reset_close`` of the event bench; the control bench's ``no_wait``
+       mutant
+   * - DR-28
+     - two events of one kind within one round trip of the channel (about
+       three ``apb_clk`` and three ``clk`` cycles) share one request, so two
+       reports would set one ``DONE`` and count once
+     - low
+     - none: at 100 MHz ``apb_clk`` no two reports end that close, and
+       closely spaced core resets are meant to share ``CORE_RESET``
+     - the control bench's channel model checks that each request carries
+       every event since the last
    * - R2-1
      - carrier A's last word is taken with ``ENABLE`` high and carrier B's
        first word waiting; the core restarts with A's configuration

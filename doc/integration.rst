@@ -592,8 +592,8 @@ edges internally. At power-on:
 4. Release them in either order. ``apb_pready`` stays low for 4 ``apb_clk``
    cycles after the APB domain leaves reset, so an early access only waits.
 5. Clear ``INT_STATUS`` once, since ``CORE_RESET`` is set when ``rst_n`` is
-   released more than about 60 ns after ``apb_rst_n``. Then write ``CFG`` and
-   set ``ENABLE``.
+   released 50 ns or more after ``apb_rst_n`` (at 100 MHz ``apb_clk``), and
+   can be set from 25 ns. Then write ``CFG`` and set ``ENABLE``.
 
 .. list-table::
    :header-rows: 1
@@ -601,7 +601,7 @@ edges internally. At power-on:
    * - reset
      - minimum length
    * - ``rst_n`` alone
-     - 8 ``clk`` cycles (5.9 ns)
+     - 8 ``clk`` cycles (5.4 ns)
    * - ``apb_rst_n`` alone
      - 4 ``apb_clk`` cycles (40 ns at 100 MHz)
    * - both, at power-on
@@ -615,7 +615,11 @@ the estimator or the UCI encoder had got, so both must restart at a report
 boundary: the estimator sends the next report from its first word, and the
 encoder discards a partial report (one whose ``rpt_last`` it never saw).
 Software sees ``CORE_RESET`` once the reset has ended and then clears and sets
-``ENABLE``. The block takes no estimate word until then.
+``ENABLE``. The block takes no estimate word until then. A report whose
+``rpt_last`` the encoder took is complete even when the reset asserted at that
+edge, and its ``DONE`` is set no later than the ``CORE_RESET``, so once
+software has cleared ``INT_STATUS`` on ``CORE_RESET`` the next ``DONE``
+belongs to the next report.
 
 Scan
 ----

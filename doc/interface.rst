@@ -284,7 +284,7 @@ All registers are 32 bits wide, in the APB domain, and decoded on
      - ``REPORTS``
      - RO
      - 0x00000000
-     - bits 15:0, reports completed since the APB reset, wrapping
+     - bits 15:0, reports that set ``DONE`` since the APB reset, wrapping
 
 Unused bits read 0 and ignore writes. The reset value of ``CFG`` is a full
 report: P = 32, d = 1, S = 19, rank 2, 8 iterations.
@@ -293,7 +293,8 @@ report: P = 32, d = 1, S = 19, rank 2, 8 iterations.
 ``STATUS.IRQ`` reads that register, so a read returns the level that ``irq``
 had in the cycle in which the block took the access: the setup phase, or the
 last wait cycle of an access that waits out the 4 cycles after an APB reset.
-A driver that polls ``STATUS`` sees a pending, enabled interrupt in one read.
+``irq`` and ``STATUS.IRQ`` follow a change of ``INT_STATUS`` or
+``INT_ENABLE`` one ``apb_clk`` cycle later.
 
 ``ID`` names the block in bits 31:8 and, in bits 7:0, the revision of what
 software sees: the register map and the behaviour at the ports. A release
@@ -326,6 +327,31 @@ two-stage synchronizer.
 when a core reset has ended (see `Resets`_). ``DEGENERATE`` is set with
 ``DONE`` when the report had a zero vector in any subband and layer that it
 reports, or skipped the deflation, which the specification defines.
+
+Events reach ``INT_STATUS`` in the order in which they happened.
+``DEGENERATE`` is set at the same edge as its report's ``DONE``, and a
+report's ``DONE`` no later than the ``CORE_RESET`` of a reset that follows
+it. Each event is set, and ``DONE`` counts in ``REPORTS``, at the ``apb_clk``
+edge below. Where a synchronizer resolves late, it is one edge later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cause
+     - set at
+   * - ``DONE``, ``DEGENERATE``, ``REPORTS`` count
+     - the ``clk`` edge that takes ``rpt_last``
+     - the third ``apb_clk`` edge after the second ``clk`` edge after the
+       cause
+   * - ``CORE_RESET``
+     - the rise of ``rst_n``
+     - the third ``apb_clk`` edge after the fourth ``clk`` edge after the
+       rise
+   * - either, while the previous event is still on its way
+     - as above
+     - the third ``apb_clk`` edge after the previous event was set, where
+       that is later than the above
 
 APB transfers
 -------------
@@ -385,6 +411,9 @@ through a two-stage synchronizer, so ``ENABLE`` must stay low for at least one
 2. The core arms when it has seen ``ENABLE`` low after that point.
 3. When armed and it sees ``ENABLE`` high, the core copies ``CFG``, raises
    ``BUSY`` and then ``est_ready``, and runs the report to its end.
+   ``est_ready`` rises at the fourth ``clk`` edge after the ``apb_clk`` edge
+   that completes the write setting ``ENABLE``, or the fifth if the
+   synchronizer resolves late.
 
 Each report therefore runs under the configuration that was in ``CFG`` when
 ``ENABLE`` was set for it, and a new configuration applies from the next
@@ -423,8 +452,11 @@ No handshake of a domain completes on an edge at which its internal reset is
 asserted: ``est_ready`` and ``rpt_valid`` are low while the core's internal
 reset is asserted, and ``apb_pready`` while the APB domain's is. A handshake
 can still complete in the one or two cycles between the fall of the reset
-input and the internal assertion. A word taken there belongs to the report
-that the reset drops.
+input and the internal assertion, the edge of the assertion included. An
+estimate word or a report word other than the last taken there belongs to the
+report that the reset drops. A report whose ``rpt_last`` is taken there is
+complete: it sets ``DONE``, and ``DEGENERATE`` where it applies, and counts in
+``REPORTS``.
 
 A core reset alone:
 
@@ -437,23 +469,29 @@ A core reset alone:
 * leaves the APB domain running and its registers unchanged, raises no other
   event, and loses no event that completed before it.
 
+When core resets follow each other closely, the ``CORE_RESET`` of an earlier
+one can land while a later one is still asserted. The core then sends a
+``CORE_RESET`` again once the last reset has ended, about three ``apb_clk``
+cycles after the earlier one, so software that has cleared the bit sees it set
+again. Resets that all end before the core can send share one event.
+
 An APB reset alone:
 
-* clears ``ENABLE`` at the first internal reset edge and the other registers
-  one ``apb_clk`` cycle later, so the core never copies a configuration that is
+* clears ``ENABLE`` and ``irq`` at the first internal reset edge and the other
+  registers one ``apb_clk`` cycle later, so the core never copies a configuration that is
   being cleared;
-* lets the core finish the report in progress (which sets no ``DONE`` if it
-  ends while the APB domain is in reset); the core starts no new one, since
-  ``ENABLE`` is low;
+* lets the core finish the report in progress (which sets no ``DONE`` if its
+  event arrives while the APB domain is in reset or in the 4 cycles after);
+  the core starts no new one, since ``ENABLE`` is low;
 * raises no event: ``apb_pready`` stays low and ``INT_STATUS`` stays clear for
   a further 4 ``apb_clk`` cycles after the internal reset ends, while the
   event synchronizers settle.
 
-The event flags that cross from the core are cleared only when both domains
-are in reset at once, as at power-on. After power-on ``INT_STATUS`` reads 0
-unless ``rst_n`` was released well after ``apb_rst_n`` (by more than the APB
-domain's 4-cycle hold, about 60 ns), in which case ``CORE_RESET`` is set, so
-software clears ``INT_STATUS`` once after power-on.
+The core's side of the event channel is cleared only when both domains are
+in reset at once, as at power-on. After power-on, at 100 MHz ``apb_clk``,
+``INT_STATUS`` reads 0 if ``rst_n`` is released at most 25 ns after
+``apb_rst_n``, and ``CORE_RESET`` if 50 ns or more after; between, either.
+Software therefore clears ``INT_STATUS`` once after power-on.
 
 The integration notes (:doc:`integration`) state what the estimator and the UCI
 encoder must do after a core reset: both restart at a report boundary.
@@ -467,8 +505,8 @@ reference model follows it:
 * an all-zero report, or a subband whose estimates are all zero, gives zero
   vectors, which quantize to strongest coefficient 0, every amplitude 0 and
   every phase 0;
-* a zero second layer (for example rank 2 with one active port) quantizes the
-  same way;
+* a zero second layer (for example when the deflation is skipped) quantizes
+  the same way;
 * a tie in group energy selects the lower m, and a tie in coefficient power
   the lower coefficient.
 

@@ -310,7 +310,7 @@ Cycle budget
 
 A full report is 32 ports, 19 subbands, rank 2 and 8 iterations a layer. Its
 cycle count runs from the first accepted estimate word to the accepted
-``rpt_last``, with one word a cycle in and ``rpt_ready`` held high.
+``rpt_last``, counting both, with one word a cycle in and ``rpt_ready`` held high.
 
 .. list-table::
    :header-rows: 1
@@ -429,11 +429,20 @@ group gates of its domain open and drives every synchronous reset, and in scan m
 reset input drives it directly. The configuration in ``CFG`` crosses to the
 core as a held bus, copied only when the core leaves idle with ``ENABLE`` seen
 high through ``cdc_sync``. ``BUSY`` crosses the other way through ``cdc_sync``.
-Report done, core reset and degenerate events cross as toggles, each through
-``cdc_sync`` and an edge detector in the APB domain, whose stages are never
-reset and keep sampling. A toggle in the core is cleared only when the core is
-in reset and sees the APB domain in reset, through a synchronizer of the APB
-internal reset.
+Report done, core reset and degenerate events cross on one request and
+acknowledge channel. The core collects its events in pending bits and, when
+the channel is free, copies them into three held event bits and flips a
+request toggle. The APB domain sees the toggle through ``cdc_sync`` and an
+edge detector, whose stages are never reset and keep sampling, takes the held
+bits on the edge, and returns the detector's last stage as the acknowledge,
+which the core sees through ``cdc_sync``. The next request waits for it. So
+``DEGENERATE`` travels as data with its ``DONE``, events land in the order in
+which they happened, and no change is lost between two samples. A core reset
+leaves the channel alone: a report whose ``rpt_last`` is taken at the edge
+where the reset asserts is still reported, and resets that end while a
+request is out share the next one. The channel is cleared only when the core
+is in reset and sees the APB domain in reset, through a synchronizer of the
+APB internal reset.
 
 Test
 ~~~~

@@ -324,8 +324,12 @@ KLayout and the `signoff` command, which is the project's sign-off. Only its
 size through detailed routing and GDS with its checks (early sign-off,
 floorplan, routing, clocks, views, scan shift, equivalence, SLVT share, hold
 buffers); the sign-off command's mutants; its coverage; and the model, the
-bench, iteration latency, CFG copy, gate-idle, cov unit bench, four-state
-reset and, once synthesis is done, accumulator-loop checks. It
+bench, iteration latency, CFG copy, gate-idle, the cov, control and event
+unit benches, four-state reset and, once synthesis is done, accumulator-loop
+checks. The top-level bench `tb/serpens_csi_tb.sv` is fixed by the sign-off
+lock, so the tests of the event crossing (core events against `INT_STATUS`,
+`REPORTS` and the core reset) stand in the event bench,
+`tests/unit/events/events_tb.sv`. It
 prints one line per check with its time, and `N passed, N failed`.
 
 Figures that rest on the SRAM macros use their abstract views, which have a
