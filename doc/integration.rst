@@ -593,7 +593,7 @@ edges internally. At power-on:
    cycles after the APB domain leaves reset, so an early access only waits.
 5. Clear ``INT_STATUS`` once, since ``CORE_RESET`` is set when ``rst_n`` is
    released 50 ns or more after ``apb_rst_n`` (at 100 MHz ``apb_clk``), and
-   can be set from 25 ns. Then write ``CFG`` and set ``ENABLE``.
+   can be set from 15 ns. Then write ``CFG`` and set ``ENABLE``.
 
 .. list-table::
    :header-rows: 1
@@ -620,6 +620,13 @@ Software sees ``CORE_RESET`` once the reset has ended and then clears and sets
 edge, and its ``DONE`` is set no later than the ``CORE_RESET``, so once
 software has cleared ``INT_STATUS`` on ``CORE_RESET`` the next ``DONE``
 belongs to the next report.
+
+Core resets close together can set ``CORE_RESET`` twice, the second time
+after the last reset has ended (interface, Resets), and possibly after
+software has re-armed. If ``CORE_RESET`` is set again and ``STATUS.BUSY``
+reads 1, the core has started the next report after the last reset, so
+software only clears the bit and leaves the estimator and the encoder running.
+With ``BUSY`` at 0 it restarts them and clears and sets ``ENABLE`` again.
 
 Scan
 ----

@@ -332,7 +332,10 @@ Events reach ``INT_STATUS`` in the order in which they happened.
 ``DEGENERATE`` is set at the same edge as its report's ``DONE``, and a
 report's ``DONE`` no later than the ``CORE_RESET`` of a reset that follows
 it. Each event is set, and ``DONE`` counts in ``REPORTS``, at the ``apb_clk``
-edge below. Where a synchronizer resolves late, it is one edge later.
+edge below, which simulation shows. In the layout the request reaches the
+synchronizer up to about 1 ns after the ``clk`` edge that sends it, so an
+``apb_clk`` edge within that time does not take it and the event is set one
+edge later. Where a synchronizer resolves late, it is one edge later again.
 
 .. list-table::
    :header-rows: 1
@@ -471,9 +474,9 @@ A core reset alone:
 
 When core resets follow each other closely, the ``CORE_RESET`` of an earlier
 one can land while a later one is still asserted. The core then sends a
-``CORE_RESET`` again once the last reset has ended, about three ``apb_clk``
-cycles after the earlier one, so software that has cleared the bit sees it set
-again. Resets that all end before the core can send share one event.
+``CORE_RESET`` again once the last reset has ended, at the later of the two
+times in the table of `Registers`_, so software that has cleared the bit sees
+it set again. Resets that all end before the core can send share one event.
 
 An APB reset alone:
 
@@ -489,7 +492,7 @@ An APB reset alone:
 
 The core's side of the event channel is cleared only when both domains are
 in reset at once, as at power-on. After power-on, at 100 MHz ``apb_clk``,
-``INT_STATUS`` reads 0 if ``rst_n`` is released at most 25 ns after
+``INT_STATUS`` reads 0 if ``rst_n`` is released at most 15 ns after
 ``apb_rst_n``, and ``CORE_RESET`` if 50 ns or more after; between, either.
 Software therefore clears ``INT_STATUS`` once after power-on.
 
