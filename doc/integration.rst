@@ -79,35 +79,38 @@ at most 70 ps instead of 101.9 ps. It is not signed off: the ``clk`` target
 and the clock-power target are missed (``runs/clock-02.rst``,
 ``runs/clock-03.rst``), so 1.3 stays the release to integrate.
 
-Main already carries the parts of 1.4 that are met (layout flow-20,
-``runs/flow-20-leakage.rst``): the ``apb_clk`` tree of two levels and the
-leakage recovery, on 1.3's RTL, pins, pin order, outline and ``clk`` tree. A
-chip that takes main's views in place of 1.3's would see:
+Main already carries the parts of 1.4 that are met: the ``apb_clk`` tree of
+two levels and the leakage recovery (``runs/flow-20-leakage.rst``), on 1.3's
+pins, pin order, outline and ``clk`` tree. Its RTL differs from 1.3's in the
+crossing of the core's events (``runs/flow-21-event-channel.rst``), which
+software sees only as the behaviour that the interface states: ``DEGENERATE``
+with its ``DONE``, a report taken as a core reset asserts counted, and
+``CORE_RESET`` after close resets. ``ID`` is unchanged. A chip that takes
+main's views (layout flow-21) in place of 1.3's would see:
 
-.. list-table:: Main (layout flow-20) against release 1.3 (flow's timing models; power from run power20 and rec13)
+.. list-table:: Main (layout flow-21) against release 1.3 (flow's timing models; power from sign-off runs rec15 and rec13)
    :header-rows: 1
 
    * - item
      - release 1.3
-     - main (flow-20)
+     - main (flow-21)
    * - ``clk`` insertion in the timing models, SS / TT / FF
      - 424.0 / 317.0 / 258.8 ps
-     - 424.6 / 317.2 / 259.8 ps
+     - 423.9 / 319.4 / 263.2 ps
    * - ``apb_clk`` insertion, SS / TT / FF
      - 106.7 / 79.8 / 65.9 ps
-     - 53.3 / 43.0 / 37.8 ps
+     - 54.3 / 44.0 / 38.8 ps
    * - power on the workload at TT (estimate)
      - 80.45 mW (clock 5.97, leakage 2.19)
-     - 80.16 mW (clock 5.94, leakage 2.09)
+     - 80.23 mW (clock 5.86, leakage 2.09)
    * - pins, pin order, LEF abstract
      - equal to 1.2's
      - equal to 1.3's
 
-The chip would re-balance ``apb_clk`` by about -53 ps at SS; ``clk`` moves by
-under 1.1 ps. The netlist, parasitics and GDS differ from 1.3's (the new
-``apb_clk`` buffers and 12,592 cells from SLVT to LVT), so scan patterns would
-come from main's netlist. Insertion figures are read as for release 1.3
-below.
+The chip would re-balance ``apb_clk`` by about -52 ps at SS; ``clk`` moves by
+at most 4.4 ps (at FF). The netlist, parasitics and GDS are new, so scan
+patterns would come from main's netlist. Insertion figures are read as for
+release 1.3 below.
 
 Release 1.3
 -----------

@@ -662,6 +662,13 @@ for the difference between this extraction and sign-off's.
 12,592 cells changed flavour; 9,612 tried swaps were undone, 2,611 of them for
 side effects in four rounds. The stage takes about a minute on 8 threads.
 
+Main's layout, run flow-21, is a full run of the event-channel RTL with the
+same settings (``runs/flow-21-event-channel.rst``). Its placement is new, and
+routing left the worst setup at +10.1 ps on the stage's timing, below the
+floor, and the stage left those endpoints as they were. The stage gave 9,069 cells their LVT twin
+(SLVT 11.5% of the final layout), leakage at SS by its own sum fell from
+4.093 to 3.700 mW, and sign-off read +13.2 ps of setup at SS and 80.233 mW.
+
 Timing closure at 678.168 ps
 ----------------------------
 

@@ -13,21 +13,40 @@ complex MAC lanes. Releases 1.0 to 1.2 are the 1351.68 MHz grade (739.82 ps).
 
 The picture shows the layout of release 1.3 (run flow-17) with its cells
 coloured by RTL unit, the SRAMs named and the spare-cell clusters in black
-(`make unit-picture`); main's placement is the same. The routed layout of
-main (run flow-20) is in `doc/images/routed.png`, the
+(`make unit-picture`). Main is placed afresh (run flow-21), and its routed
+layout is in `doc/images/routed.png`, the
 floorplan in `doc/images/floorplan.png`, and the physical design in
 `doc/physical_design.rst`.
+
+**Main: the event crossing repaired, signed off.** Main changes the RTL of
+release 1.3 in one place, the crossing of the core's events into the APB
+domain, which had three faults: `DEGENERATE` could be read without its
+`DONE`, a report whose `rpt_last` was taken at the edge where a core reset
+asserts set no `DONE` and no `REPORTS` count, and two core resets ending
+within one `apb_clk` period set no `CORE_RESET`. The events now cross on one
+request and acknowledge channel with held event bits (specification, "Clocks
+and resets"; interface, "Registers", with the time from each cause to its
+bit). The event bench (`tests/unit/events`, in the landing checks) fails on
+1.3's crossing and passes on main's. Layout flow-21
+(`runs/flow-21-event-channel.rst`) is a full run of the new RTL with
+flow-20's settings: setup +13.2 ps at SS, hold +11.1 ps at FF, 80.233 mW on
+the workload. Sign-off run rec15 (`make signoff SIGNOFF_ARGS=--record
+SIGNOFF_CORES=7` at commit 8abc9b5) gave `SIGNOFF PASS` with 29 checks passed
+and goals 7 of 7, and 14 own checks passing with the two 1.4 rows below open.
+`ID` still reads 0x53430101: the register map is unchanged and the events
+now behave as the interface states.
 
 **Release 1.4, a planned clock tree: not signed off.** Release 1.4 is to
 give the 1474.56 MHz grade a designed `clk` tree: mean register arrival at
 most 300 ps at SS (1.3: 387.0 ps), every register within 30 ps of the mean,
 `apb_clk` at most 70 ps (1.3: 101.9 ps), a clock group at most 4.79 mW and
 the block at most 80.4 mW, with the SLVT share at most 22.1%. Main meets all
-of these but two. Layout flow-20 (`runs/flow-20-leakage.rst`) builds
-`apb_clk` as a tree of two levels (57.8 ps at SS) and, in a new stage on the
-routed layout, gives 12,592 SLVT cells with setup slack to spare their LVT
-twin: SLVT 12.0%, 80.155 mW on the workload (run power20). The `clk` tree is
-still the tree builder's, 386.6 ps at SS with a clock group of 5.938 mW.
+of these but two. Layout flow-20 (`runs/flow-20-leakage.rst`) built
+`apb_clk` as a tree of two levels and, in a new stage on the routed layout,
+gave SLVT cells with setup slack to spare their LVT twin; flow-21 keeps both
+(`apb_clk` 58.0 ps at SS, SLVT 11.5%, 80.233 mW on the workload in rec15).
+The `clk` tree is still the tree builder's, 385.1 ps at SS with a clock group
+of 5.863 mW.
 Run clock-01 (`runs/clock-01.rst`) measured 1.3's tree and set the
 clock-power target; five attempts at a planned tree missed the 300 ps
 (`runs/clock-02.rst`, `runs/clock-03.rst`): the best routed one read 359.9
@@ -36,22 +55,19 @@ the tree stage, with the unit and group gates copied by region, aimed at
 303.3 ps before 20 of its gates found no tap within the slew target. These
 two targets stand in `signoff/pending`, so 1.4 is not signed off, and
 release 1.3 stays the signed-off release of the 1474.56 MHz grade.
-Sign-off run rec14 (`make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=7` on
-main at commit 27f2af9, layout flow-20, 65 min 1 s) gave `SIGNOFF PASS` with
-29 checks passed and goals 7 of 7 (power 80.155 mW, setup +18.5 ps at SS,
-hold +10.9 ps at FF in both modes), and 14 own checks passing, the clock and
-clock-power checks open on their two listed rows.
+Sign-off run rec14 on layout flow-20, before the event change, gave `SIGNOFF
+PASS` too (power 80.155 mW, setup +18.5 ps at SS, hold +10.9 ps at FF).
 
-| 1.4 target | release 1.3 | main (flow-20) | best planned attempt (not the flow's) | runs |
-|---|---|---|---|---|
-| mean `clk` arrival at SS at most 300 ps | 387.0 ps | 386.6 ps (pending) | 359.9 ps routed (attempt 3); 303.3 ps target at the tree stage (5b) | flow-17; flow-20; flow-19, tree-06 |
-| every `clk` register within 30 ps of the mean | 15.7 ps | 16.0 ps | 17.5 ps (attempt 3) | flow-17; flow-20; flow-19 |
-| `apb_clk` at SS at most 70 ps | 101.9 ps | 57.8 ps | 68.6 ps | flow-17; flow-20; flow-19 |
-| clock-path slew at most 50 ps | 41.2 ps | 41.9 ps | 56.6 ps, root net's far pin | flow-17; flow-20; flow-19 |
-| clock group at TT at most 4.79 mW | 5.965 mW | 5.938 mW (pending) | 7.166 mW | rec13; power20; power-planned |
-| power at most 80.4 mW | 80.45 mW | 80.155 mW | 81.70 mW | rec13; power20; power-planned |
-| setup at SS at least +15.9 ps, hold at FF at least +10 ps | +15.9 ps, +11.0 ps | +18.5 ps, +10.9 ps | +8.5 ps, +1.0 ps (flow's extraction) | rec13; rec14; flow-19 |
-| SLVT share at most 22.1% | 22.1% (leakage 2.19 mW) | 12.0% (leakage 2.09 mW) | 22.7% (leakage 2.21 mW) | rec13; flow-20, power20; flow-19, power-planned |
+| 1.4 target | release 1.3 | flow-20 | main (flow-21) | best planned attempt (not the flow's) | runs |
+|---|---|---|---|---|---|
+| mean `clk` arrival at SS at most 300 ps | 387.0 ps | 386.6 ps | 385.1 ps (pending) | 359.9 ps routed (attempt 3); 303.3 ps target at the tree stage (5b) | flow-17; flow-20; flow-21; flow-19, tree-06 |
+| every `clk` register within 30 ps of the mean | 15.7 ps | 16.0 ps | 15.9 ps | 17.5 ps (attempt 3) | flow-17; flow-20; flow-21; flow-19 |
+| `apb_clk` at SS at most 70 ps | 101.9 ps | 57.8 ps | 58.0 ps | 68.6 ps | flow-17; flow-20; flow-21; flow-19 |
+| clock-path slew at most 50 ps | 41.2 ps | 41.9 ps | 49.3 ps | 56.6 ps, root net's far pin | flow-17; flow-20; flow-21; flow-19 |
+| clock group at TT at most 4.79 mW | 5.965 mW | 5.938 mW | 5.863 mW (pending) | 7.166 mW | rec13; power20; rec15; power-planned |
+| power at most 80.4 mW | 80.45 mW | 80.155 mW | 80.233 mW | 81.70 mW | rec13; power20; rec15; power-planned |
+| setup at SS at least +15.9 ps, hold at FF at least +10 ps | +15.9 ps, +11.0 ps | +18.5 ps, +10.9 ps | +13.2 ps (missed), +11.1 ps | +8.5 ps, +1.0 ps (flow's extraction) | rec13; rec14; rec15; flow-19 |
+| SLVT share at most 22.1% | 22.1% (leakage 2.19 mW) | 12.0% (leakage 2.09 mW) | 11.5% (leakage 2.09 mW) | 22.7% (leakage 2.21 mW) | rec13; flow-20, power20; flow-21, rec15; flow-19, power-planned |
 
 **Release 1.3: the 1474.56 MHz grade.** Release 1.3 is commit b9c247b. It
 runs `clk` at 678.168 ps in functional mode with the function, `ID`
@@ -110,7 +126,8 @@ the SRAMs' typical-only views.
 Figures name the run that gave them. "Sign-off run rec12" is `make signoff
 SIGNOFF_ARGS=--record` on layout flow-16 (release 1.2), and "sign-off run
 rec13" the same on layout flow-17 (release 1.3), rebuilt from an empty build
-folder; the figures of the later one stand in `runs/signoff.csv`. Release
+folder. `runs/signoff.csv` holds the figures of main's sign-off run rec15
+(layout flow-21), against which `make release` would compare. Release
 run rel4, the `make release` of 1.2 on a fresh clone, rebuilt 1.2's layout
 and gave the same figures (`runs/release-03.rst`). "Own checks" are the
 project's scripts on the same layout, run by the same `make signoff`. The
@@ -163,7 +180,7 @@ Items that fail and are accepted for now stand in `signoff/pending` with
 their figure and cause, and the checks that read the list fail where a
 listed item no longer misses. Two items are pending, both targets of release
 1.4 that the tree builder's `clk` tree misses: the mean `clk` arrival at SS
-(386.6 ps, bound 300) and the clock group (5.938 mW, bound 4.79). Both are
+(385.1 ps, bound 300) and the clock group (5.863 mW, bound 4.79). Both are
 own checks; none of the sign-off command's items is pending.
 
 The own checks cover what the command does not measure: the scan shift through
@@ -203,7 +220,8 @@ Known weak points:
   in during a report.
 * Seven mutants of the new draw survive the top-level bench (3 of 30, 4 of
   20). Survivor 16 (the clock of the covariance banks' unit gate stuck) and
-  survivor 32 (the linger count stuck, mutant 29 of the 1.0 draw) fail
+  survivor 34 (the linger count stuck, mutant 29 of the 1.0 draw; 32 before
+  the event change moved its line) fail
   `check-gate-idle`; survivor 20 (one start-row bit stuck) fails the cov unit
   bench (`tools/unit_cov.sh`, in the landing checks). Survivors 95
   (`u_quant.wideband_power` without its reset clear), 101 (`u_eigen.dm_ready`
@@ -234,10 +252,13 @@ Known weak points:
   at SS than in 1.0, and the setup margin at SS fell from +36.8 to +16.5 ps.
   The chip must balance its tree again (integration notes, "Release 1.2").
 * Release 1.3 and main keep 1.2's clock tree: 387.0 ps of insertion at SS
-  (386.6 on main), whose unshared part costs 10 to 35 ps a path in derates;
-  setup at SS keeps +15.9 ps in 1.3, the smallest margin of any release. The
-  repairs took SLVT from 12.3% to 22.1% of cells in 1.3; main's leakage
-  recovery gives 12,592 of them back their LVT twin (12.0%). The planned tree
+  (385.1 on main), whose unshared part costs 10 to 35 ps a path in derates;
+  setup at SS keeps +15.9 ps in 1.3 and +13.2 ps on main, whose fresh
+  placement came out 5.3 ps below flow-20's. The repairs took SLVT from
+  12.3% to 22.1% of cells in 1.3; main's leakage recovery gives 9,069 cells
+  back their LVT twin (11.5% SLVT). Main's worst clock-path slew is 49.3 ps
+  at SS, 0.7 ps under the constraint's bound, at the input of one leaf
+  buffer. The planned tree
   of 1.4 is not yet good enough to replace the builder's: under the quantizer
   and covariance gates, whose registers and group gates spread over most of
   the die, no subtree tried was shallower than about 200 ps without long,
@@ -255,6 +276,16 @@ Known weak points:
 * The leakage recovery times the functional mode with OpenROAD's extraction
   and keeps a floor of 25 ps of setup at SS; the shift mode is timed once at
   its end. It changes no wire, so the router is not run again.
+* The event channel sends the events that are pending as one request, so two
+  events of one kind within one round trip (about three `apb_clk` and three
+  `clk` cycles) would set their bit once and count one report. At 100 MHz no
+  two reports end that close (DR-28). Close core resets can set
+  `CORE_RESET` twice, which the integration notes tell software to expect.
+  The event bench runs the repaired cases in simulation, where the
+  synchronizers never resolve late. Cases with a late synchronizer bit and
+  crossing paths at their bound were run once in a simulation of the two
+  register blocks with delayed synchronizers, which is not part of the
+  repository or the landing checks.
 * Registers without a reset behind a group gate load during a core reset,
   since every group gate is open in reset. None of these values reaches a
   port before it is written again (bench, reset X-check).
