@@ -160,7 +160,7 @@ file at commit 8c5ca95.
 | hand-off views | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin orders | LEF equal to 1.0's; Liberty with the deeper tree; rebuilt 4 of 4 | LEF equal to 1.2's; Liberty of flow-17, each corner in a session of its own; rebuilt 4 of 4 | rec12; rec13 (`rebuilt`), own checks |
 | bench, mutants | every run passes; 85% of 30 and 70% of 20 | 12 runs pass; 27 of 30 and 16 of 20; every survivor caught by an own check or proved equivalent | 12 runs pass; 27 of 30 and 16 of 20, the same survivors; the proofs run again on the 1.3 RTL | rec12; rec13, `make prove-survivors` (proofs-04) |
 | coverage | 90% of lines and branches | 99.6%, 98.9% | 99.6%, 98.9% | rec12; rec13 |
-| landing checks | `.ci/run` within 40 minutes | 20 passed, 0 failed, 16 min 55 s | 20 passed, 0 failed, 27 min 50 s; with the 1.4 checks and pending rows 25 min 54 s; main with flow-20's stages 25 min 55 s and 26 min 40 s | CI runs 8c5ca95; 40f6411 (`runs/runs.csv` ci-10); a0ab605 (ci-13); 0442862 (ci-14), d33051e (ci-15) |
+| landing checks | `.ci/run` within 40 minutes | 20 passed, 0 failed, 16 min 55 s | 20 passed, 0 failed, 27 min 50 s; with the 1.4 checks and pending rows 25 min 54 s; main with flow-20's stages 25 min 55 s and 26 min 40 s; main with flow-21 and the event benches 22 passed, 0 failed, 16 min 35 s | CI runs 8c5ca95; 40f6411 (`runs/runs.csv` ci-10); a0ab605 (ci-13); 0442862 (ci-14), d33051e (ci-15); 568423f (ci-16) |
 
 At 8 lanes, the same RTL takes 10,749 cycles for a full report (limit
 12,000) and 13 cycles an iteration (limit 14); the first synthesis at 8 lanes
