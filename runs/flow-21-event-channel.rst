@@ -135,7 +135,7 @@ Sign-off
 --------
 
 With the views renewed (commit fafe5f8), ``make signoff
-SIGNOFF_ARGS=--record SIGNOFF_CORES=7`` at commit 8abc9b5 (run rec15, 43 min
+SIGNOFF_ARGS=--record SIGNOFF_CORES=7`` at commit 56f4d54 (run rec15, 43 min
 4 s) rebuilt nothing and passed:
 
 .. code-block:: text

@@ -74,5 +74,5 @@ tree-07,2026-12-25,a4b94a3,clock tree,,,,,,,,"tree stage of flow-20 with CTS_STU
 ci-15,2026-12-26,d33051e,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, alone on the machine: 20 passed, 0 failed in 26 min 40 s; final DEF f51babc7, equal to flow-20's with the tree-stage study options off"
 flow-21,2026-12-26,5c75388,layout,13.2,0,11.1,0,0,16424,93463,"make final from an empty build folder, 8 min 38 s on 8 threads: full layout of the event-channel RTL with flow-20's settings; synthesis 93,463 cells; setup SS clk +13.2, accumulator +32.8; hold FF +11.1; clk mean SS/TT/FF 385.1/295.4/245.9 ps, skew 28.5, slew 49.3 at SS; apb_clk 58.0; leakage recovery 9,069 cells to LVT, SLVT 11.5%; hold cells 1,479; global route overflow 0, router violations 0; final DEF d38ec7b6; runs/flow-21-event-channel.rst"
 trial15,2026-12-26,5c75388,make signoff,13.2,0,11.1,0,0,16424,,"make signoff SIGNOFF_CORES=7 on flow-21, 48 min 5 s: SIGNOFF FAIL, 27 passed; failed lock (top-level bench edited at the time), rebuilt (views not yet renewed), record (excepted endpoints 248 against 176, the new held event bits); power 80.233 mW, crossings 7 of 7; own checks 14 passed; runs/flow-21-event-channel.rst"
-rec15,2026-12-26,8abc9b5,make signoff,13.2,0,11.1,0,0,16424,,"make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=7 on main (layout flow-21), 43 min 4 s: SIGNOFF PASS, 29 passed, goals 7 of 7 (power 80.233 mW, clock group 5.863, leakage 2.091; cell area 16,424 um2; hold +11.1 ps at FF in func and shift), setup func SS/TT/FF +13.2/+111.9/+157.1 ps, crossings 7 of 7, mutants 27 of 30 and 16 of 20, IR 1.13%; own checks 14 passed, clock and clock-power open on the listed rows; runs/flow-21-event-channel.rst"
+rec15,2026-12-26,56f4d54,make signoff,13.2,0,11.1,0,0,16424,,"make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=7 on main (layout flow-21), 43 min 4 s: SIGNOFF PASS, 29 passed, goals 7 of 7 (power 80.233 mW, clock group 5.863, leakage 2.091; cell area 16,424 um2; hold +11.1 ps at FF in func and shift), setup func SS/TT/FF +13.2/+111.9/+157.1 ps, crossings 7 of 7, mutants 27 of 30 and 16 of 20, IR 1.13%; own checks 14 passed, clock and clock-power open on the listed rows; runs/flow-21-event-channel.rst"
 ci-16,2026-12-26,568423f,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, alone on the machine: 22 passed, 0 failed in 16 min 35 s, with the control and event unit benches (54 s and 5 s); route 603 s, mutants 554 s, accumulator loops 268 s, early 219 s; final DEF d38ec7b6, equal to flow-21's"

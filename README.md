@@ -31,7 +31,7 @@ bit). The event bench (`tests/unit/events`, in the landing checks) fails on
 (`runs/flow-21-event-channel.rst`) is a full run of the new RTL with
 flow-20's settings: setup +13.2 ps at SS, hold +11.1 ps at FF, 80.233 mW on
 the workload. Sign-off run rec15 (`make signoff SIGNOFF_ARGS=--record
-SIGNOFF_CORES=7` at commit 8abc9b5) gave `SIGNOFF PASS` with 29 checks passed
+SIGNOFF_CORES=7` at commit 56f4d54) gave `SIGNOFF PASS` with 29 checks passed
 and goals 7 of 7, and 14 own checks passing with the two 1.4 rows below open.
 `ID` still reads 0x53430101: the register map is unchanged and the events
 now behave as the interface states.
@@ -41,7 +41,8 @@ give the 1474.56 MHz grade a designed `clk` tree: mean register arrival at
 most 300 ps at SS (1.3: 387.0 ps), every register within 30 ps of the mean,
 `apb_clk` at most 70 ps (1.3: 101.9 ps), a clock group at most 4.79 mW and
 the block at most 80.4 mW, with the SLVT share at most 22.1%. Main meets all
-of these but two. Layout flow-20 (`runs/flow-20-leakage.rst`) built
+of these but two, and its setup margin at SS, +13.2 ps, is under the +15.9 ps
+of 1.3 that 1.4 was to keep. Layout flow-20 (`runs/flow-20-leakage.rst`) built
 `apb_clk` as a tree of two levels and, in a new stage on the routed layout,
 gave SLVT cells with setup slack to spare their LVT twin; flow-21 keeps both
 (`apb_clk` 58.0 ps at SS, SLVT 11.5%, 80.233 mW on the workload in rec15).
