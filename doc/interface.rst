@@ -491,7 +491,9 @@ An APB reset alone:
   event synchronizers settle.
 
 The core's side of the event channel is cleared only when both domains are
-in reset at once, as at power-on. After power-on, at 100 MHz ``apb_clk``,
+in reset at once, as at power-on. Its next event can then be set up to three
+``apb_clk`` edges later than the table in `Registers`_ gives, and so land
+after the APB domain's 4-cycle hold. After power-on, at 100 MHz ``apb_clk``,
 ``INT_STATUS`` reads 0 if ``rst_n`` is released at most 15 ns after
 ``apb_rst_n``, and ``CORE_RESET`` if 50 ns or more after; between, either.
 Software therefore clears ``INT_STATUS`` once after power-on.
