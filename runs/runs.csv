@@ -76,3 +76,4 @@ flow-21,2026-12-26,5c75388,layout,13.2,0,11.1,0,0,16424,93463,"make final from a
 trial15,2026-12-26,5c75388,make signoff,13.2,0,11.1,0,0,16424,,"make signoff SIGNOFF_CORES=7 on flow-21, 48 min 5 s: SIGNOFF FAIL, 27 passed; failed lock (top-level bench edited at the time), rebuilt (views not yet renewed), record (excepted endpoints 248 against 176, the new held event bits); power 80.233 mW, crossings 7 of 7; own checks 14 passed; runs/flow-21-event-channel.rst"
 rec15,2026-12-26,56f4d54,make signoff,13.2,0,11.1,0,0,16424,,"make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=7 on main (layout flow-21), 43 min 4 s: SIGNOFF PASS, 29 passed, goals 7 of 7 (power 80.233 mW, clock group 5.863, leakage 2.091; cell area 16,424 um2; hold +11.1 ps at FF in func and shift), setup func SS/TT/FF +13.2/+111.9/+157.1 ps, crossings 7 of 7, mutants 27 of 30 and 16 of 20, IR 1.13%; own checks 14 passed, clock and clock-power open on the listed rows; runs/flow-21-event-channel.rst"
 ci-16,2026-12-26,568423f,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, alone on the machine: 22 passed, 0 failed in 16 min 35 s, with the control and event unit benches (54 s and 5 s); route 603 s, mutants 554 s, accumulator loops 268 s, early 219 s; final DEF d38ec7b6, equal to flow-21's"
+ci-17,2026-12-26,c71fd7f,landing checks,,,,,,,,"dry run of .ci/run on a clean clone with an empty HOME, alone on the machine: 22 passed, 0 failed in 17 min 7 s (1027 s of checks); route 594 s, mutants 560 s, accumulator loops 262 s, early 230 s; final DEF d38ec7b6, equal to flow-21's"
